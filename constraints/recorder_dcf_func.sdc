@@ -9,6 +9,14 @@ create_clock -name s_axi_aclk -period [expr {2 * $core_period}] -waveform [list 
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# The two clock ports may arrive up to 50 ps apart, either way round, which the interface note sets as an
+# integration limit. Paths between the clocks carry that offset on top of their uncertainty.
+set port_offset 50
+foreach {launch capture} {clk s_axi_aclk s_axi_aclk clk} {
+  set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] -setup [expr {27 + $port_offset}]
+  set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] -hold [expr {8 + $port_offset}]
+}
+
 # MODE
 # Functional mode holds the scan enable and every clock gate's test enable low.
 set_case_analysis 0 [get_ports {scan_en test_mode}]

@@ -6,6 +6,14 @@ create_clock -name s_axi_aclk -period 10000 [get_ports s_axi_aclk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# The two clock ports may arrive up to 50 ps apart, either way round, which the interface note sets as an
+# integration limit. Paths between the clocks carry that offset on top of their uncertainty.
+set port_offset 50
+foreach {launch capture} {clk s_axi_aclk s_axi_aclk clk} {
+  set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] -setup [expr {27 + $port_offset}]
+  set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] -hold [expr {8 + $port_offset}]
+}
+
 # MODE
 # Shift mode selects SI on every scan flop and opens every clock gate through its test enable.
 set_case_analysis 1 [get_ports {scan_en test_mode}]

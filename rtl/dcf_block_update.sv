@@ -47,22 +47,25 @@ module dcf_block_update (
     return {carry, a ^ b ^ c};
   endfunction
 
-  // (A8 * STATE + ADDEND << 9) >> 9
-  // The addend goes in at bit 9 ahead of the shift, which is exact because
-  // the bits below 9 are dropped either way, and the digits' negate bits
-  // fill those low bits of the same row. The six rows are reduced in
-  // carry-save form, so the loop holds a single carry chain.
-  function automatic logic [19:0] multiply_add(input logic [4:0] single, input logic [4:0] double,
+  // A8 * STATE + ADDEND << 9 + RESIDUE
+  // The addend goes in at bit 9, and the digits' negate bits fill the low
+  // bits of the same row. The residue is the fraction that the previous
+  // update dropped. Carrying it keeps the loop from settling on a non-zero
+  // state under zero input, which plain rounding of the 9 fraction bits
+  // does for A8 near 1. The seven rows are reduced in carry-save form, so
+  // the loop holds a single carry chain.
+  function automatic logic [28:0] multiply_add(input logic [4:0] single, input logic [4:0] double,
                                                input logic [4:0] negate, input logic [19:0] state,
-                                               input logic [19:0] addend);
+                                               input logic [19:0] addend, input logic [8:0] residue);
     logic [21:0]      state_single;
     logic [21:0]      state_double;
     logic [21:0]      row;
     logic [8:0]       negate_bits;
-    logic [5:0][28:0] rows;
+    logic [6:0][28:0] rows;
     logic [3:0][28:0] level1;
     logic [1:0][28:0] level2;
     logic [1:0][28:0] level3;
+    logic [1:0][28:0] level4;
 
     state_single = 22'($signed(state));
     state_double = state_single << 1;
@@ -74,11 +77,13 @@ module dcf_block_update (
       negate_bits[2*j] = negate[j];
     end
     rows[5] = {addend, negate_bits};
+    rows[6] = 29'(residue);
     level1[1:0] = compress(rows[0], rows[1], rows[2]);
     level1[3:2] = compress(rows[3], rows[4], rows[5]);
     level2 = compress(level1[0], level1[1], level1[2]);
     level3 = compress(level2[0], level2[1], level1[3]);
-    return 20'((level3[0] + level3[1]) >> 9);
+    level4 = compress(level3[0], level3[1], rows[6]);
+    return level4[0] + level4[1];
   endfunction
 
   // W1 LOOP
@@ -86,7 +91,11 @@ module dcf_block_update (
   logic [4:0]         first_double;
   logic [4:0]         first_negate;
   logic signed [19:0] block_w1;
+  logic [8:0]         first_residue;
+  logic [28:0]        first_sum;
   logic signed [19:0] s1_held;
+
+  assign first_sum = multiply_add(first_single, first_double, first_negate, block_w1, s1, first_residue);
 
   always_ff @(posedge update_clk) begin
     if (!rst_n) begin
@@ -94,6 +103,7 @@ module dcf_block_update (
       first_double <= '0;
       first_negate <= '0;
       block_w1 <= '0;
+      first_residue <= '0;
       s1_held <= '0;
     end else begin
       if (first_load) begin
@@ -101,13 +111,14 @@ module dcf_block_update (
         first_double <= shadow_double;
         first_negate <= shadow_negate;
       end
-      block_w1 <= multiply_add(first_single, first_double, first_negate, block_w1, s1);
+      block_w1 <= first_sum[28:9];
+      first_residue <= first_sum[8:0];
       s1_held <= s1;
     end
   end
 
   // Z = Q[7] + 8 * P
-  // P = (A8 * W1) >> 9 is taken as W1 - s1, modulo 2^20, so the loop above
+  // P = (A8 * W1 + R1) >> 9 is taken as W1 - s1, modulo 2^20, so the loop above
   // drives no second product. The subtraction is an inverted row and +8.
   logic [1:0][28:0]   z_level1;
   logic [1:0][28:0]   z_level2;
@@ -126,9 +137,13 @@ module dcf_block_update (
   end
 
   // W2 LOOP
-  logic [4:0] second_single;
-  logic [4:0] second_double;
-  logic [4:0] second_negate;
+  logic [4:0]         second_single;
+  logic [4:0]         second_double;
+  logic [4:0]         second_negate;
+  logic [8:0]         second_residue;
+  logic [28:0]        second_sum;
+
+  assign second_sum = multiply_add(second_single, second_double, second_negate, block_w2, z, second_residue);
 
   always_ff @(posedge update_clk) begin
     if (!rst_n) begin
@@ -136,13 +151,15 @@ module dcf_block_update (
       second_double <= '0;
       second_negate <= '0;
       block_w2 <= '0;
+      second_residue <= '0;
     end else begin
       if (second_load) begin
         second_single <= shadow_single;
         second_double <= shadow_double;
         second_negate <= shadow_negate;
       end
-      block_w2 <= multiply_add(second_single, second_double, second_negate, block_w2, z);
+      block_w2 <= second_sum[28:9];
+      second_residue <= second_sum[8:0];
     end
   end
 
