@@ -146,6 +146,8 @@ class Filter:
         self.v2_history = [0] * HISTORY
         self.W1 = 0
         self.W2 = 0
+        self.R1 = 0
+        self.R2 = 0
         self.wraps = collections.Counter()
         self.saturations = collections.Counter()
 
@@ -195,10 +197,16 @@ class Filter:
             w2.append(self.wrap(((c.p[k] * u) >> 14) + q[k], "w2"))
 
         # BLOCK UPDATE
-        P = self.wrap((c.a8 * self.W1) >> 9, "W1")
+        # The residues carry the bits that each shift drops into the next
+        # block, so that with zero codes the states reach exactly zero.
+        T1 = c.a8 * self.W1 + self.R1
+        P = self.wrap(T1 >> 9, "W1")
         Z = self.wrap(q[7] + 8 * P, "W2")
+        T2 = c.a8 * self.W2 + self.R2
         self.W1 = self.wrap(P + s1[7], "W1")
-        self.W2 = self.wrap(self.wrap((c.a8 * self.W2) >> 9, "W2") + Z, "W2")
+        self.R1 = T1 & 511
+        self.W2 = self.wrap(self.wrap(T2 >> 9, "W2") + Z, "W2")
+        self.R2 = T2 & 511
 
         # DIFFERENCE
         y = []

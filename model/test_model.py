@@ -26,8 +26,7 @@ def cascade_float(v2, b, a):
     return output
 
 
-def block_form_float(v2, b, a, p, a8, loss=0.0):
-    """loss is taken off wherever the integer model truncates, which bounds it from below."""
+def block_form_float(v2, b, a, p, a8):
     W1 = 0.0
     W2 = 0.0
     output = []
@@ -35,20 +34,42 @@ def block_form_float(v2, b, a, p, a8, loss=0.0):
         x = []
         for k in range(LANES):
             n = LANES * m + k
-            x.append(sum(b[i] * v2[n - i] for i in range(len(b)) if n >= i) - loss)
+            x.append(sum(b[i] * v2[n - i] for i in range(len(b)) if n >= i))
 
         s1 = [x[0]]
         q = [x[0]]
         for k in range(1, LANES):
-            s1.append(a * s1[k - 1] - loss + x[k])
-            q.append(a * q[k - 1] - loss + s1[k])
+            s1.append(a * s1[k - 1] + x[k])
+            q.append(a * q[k - 1] + s1[k])
 
         for k in range(LANES):
-            output.append(p[k] * (W2 + (k + 1) * W1) - loss + q[k])
+            output.append(p[k] * (W2 + (k + 1) * W1) + q[k])
 
-        P = a8 * W1 - loss
-        W1, W2 = P + s1[7], a8 * W2 - loss + q[7] + 8 * P
+        P = a8 * W1
+        W1, W2 = P + s1[7], a8 * W2 + q[7] + 8 * P
     return output
+
+
+def rounding_bound(b, a, p, a8):
+    """Largest distance of the integer w2 from the exact block form, in state codes, per lane.
+
+    x and every shift of the in-block chains and the combine drop less than
+    one code. A block state stays within one code of the same loop driven
+    exactly by its integer input, because its residue keeps V = 512 * W + R
+    between the exact loop and one code above it. The loops' gain 1 / (1 - A8)
+    then carries the input errors into W1 and W2.
+    """
+    s1 = [1.0]
+    q = [1.0]
+    for k in range(1, LANES):
+        s1.append(abs(a) * s1[k - 1] + 2)
+        q.append(abs(a) * q[k - 1] + 1 + s1[k])
+    gain = 1 / (1 - abs(a8))
+    driven = s1[7] * gain
+    W1 = driven + 1
+    P = abs(a8) * driven + 1
+    W2 = (q[7] + 8 * P) * gain + 1
+    return [abs(p[k]) * (W2 + (k + 1) * W1) + 1 + q[k] for k in range(LANES)]
 
 
 def values(coefficients):
@@ -105,10 +126,7 @@ class LookAheadTest(unittest.TestCase):
                 for n, (want, got) in enumerate(zip(expected, actual)):
                     self.assertAlmostEqual(got, want, delta=1e-9 * max(1.0, abs(want)), msg=f"n = {n}")
 
-    def test_integer_within_truncation_bound(self):
-        # Every truncation rounds down and every factor is positive, so the
-        # integer w2 lies between the exact block form and the same form less
-        # one LSB at every truncation. That spread stays below 0.25 at a = 0.9.
+    def test_integer_within_rounding_bound(self):
         generator = random.Random(12)
         numerator = [400, -300, 900, 200, -700, 150, 600, -100, 50, 300, -250, 120, 80, -60, 40, 20]
         for taps in (8, TAPS, 16):
@@ -117,19 +135,18 @@ class LookAheadTest(unittest.TestCase):
             v1 = random_codes(generator, LANES * 200)
             v2 = random_codes(generator, LANES * 200)
             exact = block_form_float(v2, **values(coefficients))
-            lowest = block_form_float(v2, **values(coefficients), loss=LSB)
+            bound = rounding_bound(**values(coefficients))
             _, states, dcf = integer_run(coefficients, v1, v2)
 
             with self.subTest(taps=taps):
                 self.assertFalse(dcf.wraps)
                 for n, state in enumerate(states):
-                    self.assertLessEqual(state * LSB, exact[n] + 1e-9, msg=f"n = {n}")
-                    self.assertGreaterEqual(state * LSB, lowest[n] - 1e-9, msg=f"n = {n}")
-                self.assertLess(max(e - low for e, low in zip(exact, lowest)), 0.25)
+                    self.assertLessEqual(abs(state * LSB - exact[n]), bound[n % LANES] * LSB, msg=f"n = {n}")
+                self.assertLess(max(bound) * LSB, 0.25)
 
-    def test_integer_within_bound_of_cascade(self):
-        # With a = 0.5 every stored coefficient is exact, so the cascade itself
-        # is the upper bound.
+    def test_integer_within_rounding_bound_of_cascade(self):
+        # With a = 0.5 every stored coefficient is exact, so the bound holds
+        # against the per-sample cascade itself.
         generator = random.Random(13)
         coefficients = flat_set(TAPS, b=tuple(generator.randint(-9000, 9000) for _ in range(TAPS)),
                                 g=0x4000, a=8192, p=tuple(16384 >> (k + 1) for k in range(LANES)),
@@ -137,13 +154,12 @@ class LookAheadTest(unittest.TestCase):
         v1 = random_codes(generator, LANES * 100)
         v2 = random_codes(generator, LANES * 100)
         cascade = cascade_float(v2, [tap / 16384 for tap in coefficients.b], 0.5)
-        lowest = block_form_float(v2, **values(coefficients), loss=LSB)
+        bound = rounding_bound(**values(coefficients))
         _, states, _ = integer_run(coefficients, v1, v2)
 
         for n, state in enumerate(states):
-            self.assertLessEqual(state * LSB, cascade[n] + 1e-9, msg=f"n = {n}")
-            self.assertGreaterEqual(state * LSB, lowest[n] - 1e-9, msg=f"n = {n}")
-        self.assertLess(max(c - low for c, low in zip(cascade, lowest)), 0.02)
+            self.assertLessEqual(abs(state * LSB - cascade[n]), bound[n % LANES] * LSB, msg=f"n = {n}")
+        self.assertLess(max(bound) * LSB, 0.02)
 
 
 # REVIEW CASES
@@ -170,6 +186,118 @@ class PairingTest(unittest.TestCase):
         _, second = dcf.block([0] * LANES, [0] * LANES)
         self.assertEqual(second[0], 36)
         self.assertEqual(second[1], 20)
+
+    def test_impulse_in_each_lane_follows_cascade(self):
+        # The per-sample cascade knows nothing of blocks, so a block combined
+        # with states of the wrong block shows as an error of hundreds of
+        # codes against a bound of about 14.
+        coefficients = flat_set(TAPS, b=(16384,) + (0,) * (TAPS - 1), a=8192,
+                                p=tuple(16384 >> (k + 1) for k in range(LANES)), a8=2)
+        bound = rounding_bound(**values(coefficients))
+        for lane in range(LANES):
+            v2 = [0] * (LANES * 10)
+            v2[LANES * 2 + lane] = 7
+            cascade = cascade_float(v2, [1.0], 0.5)
+            _, states, _ = integer_run(coefficients, [0] * len(v2), v2)
+            with self.subTest(lane=lane):
+                self.assertEqual(states[LANES * 2 + lane], 7 * 1024)
+                for n, state in enumerate(states):
+                    self.assertLessEqual(abs(state * LSB - cascade[n]), bound[n % LANES] * LSB, msg=f"n = {n}")
+        self.assertLess(max(bound), 15)
+
+
+def settling_blocks(a8, state):
+    """Blocks after which a block state that starts at state is zero under zero codes.
+
+    With zero codes V = 512 * W + R moves to A8 * W + R at every block, so
+    V - 511 shrinks at least by the factor A8 / 512 while W > 0, and V
+    likewise while W < 0. W is zero once either has fallen below one.
+    """
+    if state == 0:
+        return 0
+    if a8 == 0:
+        return 1
+    return 1 + math.floor(math.log(512 * abs(state)) / math.log(512 / a8))
+
+
+def pole_set(a8):
+    numerator = [400, -300, 900, 200, -700, 150, 600, -100, 50, 300, -250, 120, 80, -60, 40, 20][:TAPS]
+    coefficients = model.calculate(model.nearest_pole(a8), 0x4000, 0, numerator, 0x4000)
+    assert coefficients.a8 == a8
+    return coefficients
+
+
+class BlockLoopTest(unittest.TestCase):
+    def test_residue_carries_dropped_bits(self):
+        dcf = model.Filter(TAPS, pole_set(511))
+        dcf.W1 = 1000
+        dcf.block([0] * LANES, [0] * LANES)
+        self.assertEqual((dcf.W1, dcf.R1), (998, 24))
+        dcf.block([0] * LANES, [0] * LANES)
+        self.assertEqual((dcf.W1, dcf.R1), (996, 50))
+
+        # A swap changes A8 and keeps the residues.
+        dcf.load(pole_set(480))
+        dcf.block([0] * LANES, [0] * LANES)
+        self.assertEqual((dcf.W1, dcf.R1), (933, 434))
+
+    def test_zero_codes_reach_zero(self):
+        # W1 = 1000 at A8 = 511 drives W2 through a wrap on its way, as the
+        # exact cascade would, and the states still reach zero.
+        largest = settling_blocks(511, 2 ** 19)
+        for a8 in (511, 480, 0):
+            for W1, W2 in ((1000, 0), (-1000, 0), (0, 300000), (0, -300000)):
+                limit = settling_blocks(a8, W1) + (largest if W1 else settling_blocks(a8, W2))
+                dcf = model.Filter(TAPS, pole_set(a8))
+                dcf.W1 = W1
+                dcf.W2 = W2
+                zero = None
+                first_output = None
+                with self.subTest(a8=a8, W1=W1, W2=W2):
+                    for m in range(limit + 16):
+                        y, w2 = dcf.block([0] * LANES, [0] * LANES)
+                        if m == 0:
+                            first_output = y
+                        if zero is not None:
+                            self.assertEqual((y, w2), ([0] * LANES, [0] * LANES), msg=f"block {m}")
+                            if m == zero + 16:
+                                break
+                        if zero is None and (dcf.W1, dcf.W2) == (0, 0):
+                            zero = m
+                    self.assertNotEqual(first_output, [0] * LANES)
+                    self.assertIsNotNone(zero)
+                    self.assertLess(zero, limit)
+                    self.assertEqual((dcf.W1, dcf.W2), (0, 0))
+
+    def test_constant_input_meets_exact_fixed_point(self):
+        # With a = 1.0 no in-block shift drops a bit, so the loop's input is
+        # exactly 3 codes a block and its fixed point is 512 * 3 / (512 - A8).
+        # V / 512 stays within one code above the exact loop, which is within
+        # 1/1,024 code of that point after the settling blocks, so every state
+        # is then its floor or its ceiling. In the window V = 512 * W + R
+        # changes by less than 1,024 in all, so the window's mean is within
+        # 1,024 / (N * (512 - A8)) of the point.
+        window = 1024
+        codes = {"W1": [0] * 7 + [1], "W2": [1, -1] + [0] * 6}
+        for loop, v2 in codes.items():
+            for a8 in (300, 480, 511):
+                coefficients = flat_set(TAPS, b=(48,) + (0,) * (TAPS - 1), a=16384, a8=a8)
+                dcf = model.Filter(TAPS, coefficients)
+                fixed = fractions.Fraction(512 * 3, 512 - a8)
+                settle = math.ceil(math.log(1024 * fixed) / math.log(512 / a8))
+                for _ in range(settle):
+                    dcf.block([0] * LANES, v2)
+                states = []
+                for _ in range(window):
+                    dcf.block([0] * LANES, v2)
+                    states.append(getattr(dcf, loop))
+                with self.subTest(loop=loop, a8=a8):
+                    self.assertLessEqual(max(states), math.ceil(fixed))
+                    self.assertGreaterEqual(min(states), math.floor(fixed))
+                    error = fractions.Fraction(sum(states), window) - fixed
+                    self.assertLessEqual(abs(error), fractions.Fraction(1024, window * (512 - a8)))
+                    if loop == "W2":
+                        self.assertEqual(dcf.W1, 0)
 
 
 class CalculatorTest(unittest.TestCase):
