@@ -15,6 +15,10 @@ module dcf_chain_hop (
   // Row signs are restored by adding minus the sum of 2^(21+2j) over the eight rows, modulo 2^34.
   localparam logic [33:0] SIGN_OFFSET = 34'h155600000;
 
+  // Half of the dropped 14 bits, so the shift rounds half up. Truncation here
+  // leaves a bias that the block loops integrate with a gain of 1/(1-a)^2.
+  localparam logic [33:0] ROUNDING = 34'h2000;
+
   logic multiply_clk;
 
   dcf_clock_gate u_multiply_gate (
@@ -64,7 +68,7 @@ module dcf_chain_hop (
       rows[j] = 34'(row) << (2 * j);
       negate_bits[2*j] = pole_negate[j];
     end
-    rows[8] = SIGN_OFFSET | negate_bits;
+    rows[8] = SIGN_OFFSET | ROUNDING | negate_bits;
   end
 
   // CARRY-SAVE TREE
@@ -109,7 +113,7 @@ module dcf_chain_hop (
 
   // ADD
   // Adding the addend at bit 14 ahead of the shift is exact, and bits 33 to
-  // 14 are (a * s) >> 14 + addend, wrapped. The three operands go through
+  // 14 are (a * s + 2^13) >> 14 + addend, wrapped. The three operands go through
   // one carry-save level, so synthesis sees a single carry chain.
   logic [1:0][33:0] add_rows;
   logic [19:0]      sum;

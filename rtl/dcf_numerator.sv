@@ -110,6 +110,10 @@ module dcf_numerator #(
           corrections = corrections + (WIDTH'(high_negate) << 2);
         end
       end
+      // Group 0 also carries half of the 4 bits that the total drops, so the
+      // shift rounds half up.
+      if (g == 0)
+        corrections = corrections + WIDTH'(8);
       rows[ROWS-1] = corrections;
       group_next[g] = reduce(rows, ROWS);
     end
