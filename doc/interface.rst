@@ -148,6 +148,9 @@ ignored. It handles one transfer at a time:
   returns SLVERR.
 - An AXI-domain register answers on the first ``s_axi_aclk`` edge after
   acceptance. A core-domain access answers within 16 ``s_axi_aclk`` cycles.
+- An accepted transfer is held in the slave before it takes effect, so that
+  an AXI reset can still cancel it. The specification gives the edges
+  (section Clocks, resets and modes).
 
 Responses are OKAY (``2'b00``), SLVERR (``2'b10``) for a refused access and
 DECERR (``2'b11``) for an address that is not mapped. The rules apply in this
@@ -229,7 +232,7 @@ domain by the core reset.
      - ``CAL_STATUS``
      - RO
      - core
-     - 0 ``busy``, 1 ``swap_pending``, 6..4 ``phase``
+     - 0 ``busy``, 1 ``swap_pending``, 2 ``calibration_owner``, 6..4 ``phase``
      - 0
    * - 0x0088
      - ``FIT_POLE``
@@ -287,9 +290,12 @@ domain by the core reset.
      -
 
 ``phase`` is 0 idle, 1 capture, 2 correlation, 3 fit, 4 calculation, 5 write
-and 6 swap. ``NUMERATOR[i]`` for ``i`` from T to 15, and every address not in
-the table, is unmapped. A write to an RO register or window returns SLVERR. A
-read of a WO register returns zero with OKAY.
+and 6 swap. ``calibration_owner`` is 1 while a round owns the shadow sets, that
+is while ``busy`` is set and while the round's own swap is pending. It is 0
+while a swap that software requested is pending. ``NUMERATOR[i]`` for ``i``
+from T to 15, and every address not in the table, is unmapped. A write to an RO
+register or window returns SLVERR. A read of a WO register returns zero with
+OKAY.
 
 ``COEF_WRITE`` sends one coefficient word with its strobe set into the chain.
 ``SWAP_REQUEST`` with ``request`` set asks for a swap, and with ``request``
@@ -325,14 +331,31 @@ Accesses that meet
    * - core reset active
      - no READY is raised until the core reset has ended
    * - AXI reset at any time
-     - READY and VALID outputs low at once; an open transfer gets no
-       response; a core-domain request already taken by the core completes
-       there; a handshake that the reset hid from the master has no effect
+     - READY and VALID outputs low at once, and an open transfer gets no
+       response
+   * - AXI reset in the edges after a handshake
+     - the transfer is cancelled or takes effect as the specification's
+       section Clocks, resets and modes gives it; a handshake that the reset
+       hid from the master never has an effect, and a core-domain request
+       already taken by the core completes there
+   * - ``COEF_WRITE`` and a calculator word in the same cycle
+     - can't occur, since software's words are refused from the edge at which
+       ``busy`` rises
    * - ``CAL_COMMAND`` in the cycle in which a round raises its swap request
      - SLVERR; swap pending is set in the same cycle in which busy clears, so
        no cycle reads idle between a round and its swap
    * - first cycle after either reset ends
      - an access offered then is accepted as usual
+
+Integration
+-----------
+
+``s_axi_aclk`` is divided from ``clk`` outside the block. Each rising edge of
+``s_axi_aclk`` must reach its port within 50 ps of the matching rising edge of
+``clk`` at its port, early or late, at every corner. Paths between the two
+clocks are timed as single-cycle paths of ``clk`` with these 50 ps as extra
+inter-clock uncertainty, for setup and hold, in both modes (``func`` and
+``shift``).
 
 Tile ports
 ----------

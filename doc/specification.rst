@@ -76,6 +76,9 @@ Number formats
    * - ``x``, ``s1``, ``q``, ``W1``, ``W2``, ``w2``
      - 20
      - signed, 10 fraction bits (state format)
+   * - ``R1``, ``R2``
+     - 9
+     - unsigned, 19 fraction bits (the 9 bits below the state format)
    * - ``y``
      - 16
      - signed Q8.8
@@ -97,19 +100,45 @@ saturates. Only the output saturates.
    q[k]     = wrap(wrap((a * q[k-1]) >> 14) + s1[k])              k = 1..7
    u[k]     = wrap(W2 + (k+1) * W1)
    w2[8m+k] = wrap(((p[k] * u[k]) >> 14) + q[k])
-   P        = wrap((A8 * W1) >> 9)
+   T1       = A8 * W1 + R1
+   P        = wrap(T1 >> 9)
    W1'      = wrap(P + s1[7])
+   R1'      = T1 - 512 * (T1 >> 9)
    Z        = wrap(q[7] + 8 * P)
-   W2'      = wrap(wrap((A8 * W2) >> 9) + Z)
+   T2       = A8 * W2 + R2
+   W2'      = wrap(wrap(T2 >> 9) + Z)
+   R2'      = T2 - 512 * (T2 >> 9)
    D        = g * v1[n-d] - 16 * w2[n]
    y[n]     = sat16((D + 32) >> 6)
 
+``R1`` and ``R2`` are the residues of the two block-update loops. Each keeps
+the low 9 bits of its product, which the shift drops, and adds them to the
+next block's product, so the loops round without bias. A residue is updated
+with its state at every block and cleared by the core reset. A swap leaves both
+residues as they are, and the tagged block adds them to products formed with
+the new ``A8``. The residues are internal to the block update of tile 7. No
+port, link or register carries them, and software cannot read them.
+
 ``x`` never wraps: 16 taps of at most 2 x 8 stay below 2^9 in the state
-format. Because every shift rounds toward minus infinity, the recursions carry
-a small negative bias (about -0.1 in ``w2`` at ``a = 0.9``, growing as
-``1/(1-a)^2``), and after a disturbance the states can settle on a small
-non-zero value instead of zero. Zero codes keep the states at zero only from
-zero states, so a test that relies on it starts from a reset.
+format. The in-block chains and the combine still round toward minus infinity,
+so ``s1[7]`` and ``q[7]`` are low by a few codes on average, and the loops
+integrate that. ``w2`` therefore carries a negative bias that grows as
+``1/(1-a)^2``. Under random codes it is about -0.1 at ``a = 0.9``
+(``A8 = 220``), -0.8 at ``A8 = 424`` and -6.5 at ``A8 = 480``, and at
+``A8 = 511`` it drives ``W2`` out of its range, so that ``W2`` wraps. The
+residues remove only the loops' own share of the bias, a tenth or less.
+
+Zero codes make every in-block value zero, and both states then reach exactly
+zero from any value for every ``A8`` from 0 to 511. ``V = 512 * W1 + R1``
+becomes ``A8 * W1 + R1`` at every block. It falls while ``W1 > 0`` and rises
+while ``W1 < 0``, and neither way can it step past the range 0 to 511, in
+which ``W1`` is zero and ``V`` stays. ``W1`` is therefore zero after at most
+``1 + ln(512 |W1|) / ln(512 / A8)`` blocks (one block at ``A8 = 0``). ``W2``
+then follows in the same way, within at most 9,928 more blocks at
+``A8 = 511``, and from the next block on every output is zero. The residues
+keep whatever value they hold at that point, so a later response is not bit
+for bit the one that follows a reset, and a test that relies on it starts from
+a reset.
 
 The block form has terms that the cascade does not: ``u[k]`` grows to
 ``W2 + 8 * W1`` and ``q[7]`` sums eight samples. The filter equals the cascade
@@ -169,8 +198,9 @@ Reset and the first block
 
 Every register of the core domain is cleared by the core reset, datapath
 included, and every tile returns to the default set. Codes before block 0 are
-therefore taken as zero and both block states start at zero. Block 0 is the
-first block that the port register captures after the core reset ends.
+therefore taken as zero, and both block states and their residues start at
+zero. Block 0 is the first block that the port register captures after the
+core reset ends.
 ``dec_data`` is zero until block 0 reaches it, and ``dec_valid`` is high from
 then on. A model run starts from that state.
 
@@ -210,13 +240,13 @@ counted from the one at which the port register captures block ``m`` (edge 1).
      - ``q[k]`` (``ps2_out``), one edge behind ``s1[k]``
      - tile ``k``
    * - 21
-     - ``W1`` of block ``m`` (``P`` follows as ``W1 - s1[7]``)
+     - ``W1`` and ``R1`` of block ``m`` (``P`` follows as ``W1 - s1[7]``)
      - tile 7
    * - 22
      - ``Z``
      - tile 7
    * - 23
-     - ``W2`` of block ``m``; the return register of tile 7 takes
+     - ``W2`` and ``R2`` of block ``m``; the return register of tile 7 takes
        ``W1`` and ``W2`` of block ``m - 1``
      - tile 7
    * - 30 - k
@@ -283,9 +313,10 @@ tile and are clock-gated off in tiles 0 to 6. Tile 0 bypasses its hop (its
 ``ps1_in`` and ``ps2_in`` are tied to zero at the top), and tile 7 loads its
 return register from its own states instead of ``bs_in``.
 
-The two block-update loops, ``W1 -> A8 * W1 -> + s1[7] -> W1`` and
-``W2 -> A8 * W2 -> + Z -> W2``, are the only loops of the datapath. Each is one
-10 x 20 multiply and one 20-bit add within one cycle, and both sit in tile 7.
+The two block-update loops, ``W1, R1 -> A8 * W1 + R1 -> + s1[7] -> W1, R1``
+and ``W2, R2 -> A8 * W2 + R2 -> + Z -> W2, R2``, are the only loops of the
+datapath. Each is one 10 x 20 multiply with its residue and its addend added,
+within one cycle, and both sit in tile 7.
 
 Links between tiles
 ~~~~~~~~~~~~~~~~~~~
@@ -359,9 +390,23 @@ lane, whatever its position in the pipeline.
 Swap pending is a level in the core domain, held by the coefficient writer. A
 swap request sets it. It clears when the tagged block leaves the output
 registers of the tiles (the edge after the tagged block is first on
-``dec_data``), or when the core reset acts. While it is set the writer refuses
-every coefficient word and every further swap request, from software and from
-the calculator alike. Software sees it in ``CAL_STATUS``.
+``dec_data``), or when the core reset acts. While it is set every coefficient
+word and every further swap request from software is refused, and the
+calculator sends nothing, because no round starts while a swap is pending.
+Software sees it in ``CAL_STATUS``.
+
+A calibration round owns the shadow sets from the edge at which
+``CAL_STATUS.busy`` rises until swap pending clears after the round's own swap,
+or until the core reset acts. Over that interval
+``CAL_STATUS.calibration_owner`` reads 1 and every ``COEF_WRITE`` and
+``SWAP_REQUEST`` is refused with SLVERR and changes nothing. Busy rises at the
+``clk`` edge after the one at which the core takes the ``CAL_COMMAND`` write,
+and the round's swap request sets swap pending in the cycle in which busy
+clears, so the interval has no gap. The calculator sends all its words while
+busy is set, so a software word and a calculator word never meet in one cycle,
+and software can't swap in a set that the calculator has written only in part.
+The round's set replaces every shadow coefficient, including any that software
+wrote before the command and did not swap in.
 
 Calibration
 -----------
@@ -530,12 +575,30 @@ response handshake is doing, so that no request outlives the reset.
 An AXI reset alone clears the register file and the slave. The raw
 ``s_axi_aresetn`` forces every READY and VALID output of the slave low at once,
 before the synchronizer acts, so that no transfer is accepted or answered in
-reset. A transfer open at that moment gets no response, and a handshake that
-the reset hid from the master (READY was high inside the slave when the raw
-reset fell) has no effect. A core-domain request
-that the core has already taken completes in the core. The core domain keeps
-running: a calibration round goes on with the register values as they now read,
-and the test sequence stops because ``prbs_enable`` clears.
+reset, and a transfer open at that moment gets no response. The core domain
+keeps running: a calibration round goes on with the register values as they
+now read, and the test sequence stops because ``prbs_enable`` clears.
+
+The slave holds every accepted transfer back until the synchronized AXI reset
+can no longer miss it. Edges of ``s_axi_aclk`` are counted from the handshake
+edge ``h``, at which VALID and READY were both high inside the slave (READY
+rises inside the slave at edge ``h - 1``). A write to an AXI-domain register is loaded at
+edge ``h + 3``, and the request of a core-domain access rises at edge
+``h + 3``, so the core takes it at the following ``clk`` edge at the earliest.
+The response is not held back. With ``r`` the first edge at which the
+synchronizer's first stage holds the raw reset low, the synchronized reset
+acts at edge ``r + 2`` and wins over a register write or a request at that
+edge. A transfer is therefore cancelled when ``r <= h + 1`` and takes effect
+when ``r >= h + 2``.
+
+A raw reset that falls after edge ``h - 1`` and no later than edge ``h`` hides
+the handshake from the master. It is sampled at ``h``, or at ``h + 1`` when that
+sample goes metastable and resolves high, so the hidden transfer never has an
+effect. A fall after ``h`` that is first sampled at ``h + 1`` cancels the
+transfer too, although the master saw it accepted. A later fall lets the
+transfer take effect without a response: a register write is cleared again by
+the reset at ``r + 2``, and a core-domain request that the core has taken
+completes in the core.
 
 The modes are ``func`` and ``shift``. In ``shift`` both clock ports carry the
 tester's 100 MHz clock, ``scan_en`` and ``test_mode`` are 1, every clock gate is

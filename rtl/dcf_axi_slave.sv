@@ -49,6 +49,7 @@ module dcf_axi_slave (
     IDLE,
     ACCEPT,
     DECIDE,
+    CORE_HOLD,
     CORE_SETUP,
     CORE_WAIT,
     RESPONSE
@@ -64,7 +65,8 @@ module dcf_axi_slave (
   logic         strobe_full;
   logic         refused;
   logic         core_abort;      // core reset seen since the handshake
-  logic         commit;          // register write, one edge after the response
+  logic         write_held;      // register write waiting one edge
+  logic         commit;          // register write, two edges after the response
   logic         response_taken;
 
   // HANDSHAKE OUTPUTS
@@ -83,10 +85,11 @@ module dcf_axi_slave (
   assign write_enable = commit;
 
   // TRANSFER SEQUENCE
-  // A register write and a core request both wait until the second edge after
-  // the handshake. If the raw reset fell while READY was high, the synchronized
-  // reset acts on that edge and cancels the transfer that the master never saw
-  // accepted.
+  // A register write and a core request both take effect at the third edge
+  // after the handshake. If the raw reset fell while READY was high, the
+  // synchronized reset acts at the second edge after the handshake, or at the
+  // third when the first synchronizer stage went metastable and resolved high,
+  // so it always cancels the transfer that the master never saw accepted.
   always_ff @(posedge s_axi_aclk) begin
     if (reset) begin
       state <= IDLE;
@@ -102,9 +105,11 @@ module dcf_axi_slave (
       request_write <= 1'b0;
       request <= 1'b0;
       core_abort <= 1'b0;
+      write_held <= 1'b0;
       commit <= 1'b0;
     end else begin
-      commit <= 1'b0;
+      write_held <= 1'b0;
+      commit <= write_held;
 
       case (state)
         IDLE: begin
@@ -146,15 +151,20 @@ module dcf_axi_slave (
             response <= RESPONSE_SLVERR;
             state <= RESPONSE;
           end else if (core_hit) begin
-            state <= CORE_SETUP;
+            state <= CORE_HOLD;
           end else begin
             write_valid <= request_write;
             read_valid <= !request_write;
             response <= RESPONSE_OKAY;
             read_result <= request_write ? '0 : read_data;
-            commit <= request_write;
+            write_held <= request_write;
             state <= RESPONSE;
           end
+        end
+
+        CORE_HOLD: begin
+          core_abort <= core_abort || core_reset;
+          state <= CORE_SETUP;
         end
 
         CORE_SETUP: begin

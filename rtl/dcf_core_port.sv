@@ -63,11 +63,14 @@ module dcf_core_port
   logic                      command_write;
   logic                      control_blocked;
   logic [CHAIN_WIDTH-2:0]    command_data;
+  logic                      software_swap_waiting;   // the pending swap is software's
+  logic                      calibration_owner;
 
   assign window_access = request_address[15:13] != 3'b000;
   assign register_index = request_address[4:2];
   assign command_write = request_write && !window_access;
   assign control_blocked = busy || swap_pending;
+  assign calibration_owner = busy || (swap_pending && !software_swap_waiting);
   assign software_word = command_data;
   assign fit_data = command_data[15:0];
 
@@ -96,7 +99,7 @@ module dcf_core_port
     register_data = '0;
 
     case (register_index)
-      REGISTER_STATUS: register_data = {25'd0, phase, 2'b00, swap_pending, busy};
+      REGISTER_STATUS: register_data = {25'd0, phase, 1'b0, calibration_owner, swap_pending, busy};
       REGISTER_FIT_POLE: register_data = {18'd0, fit_pole};
       REGISTER_FIT_GAIN: register_data = {16'd0, fit_gain};
       REGISTER_FIT_DELAY: register_data = {29'd0, fit_delay};
@@ -180,6 +183,19 @@ module dcf_core_port
 
         default: state <= IDLE;
       endcase
+    end
+  end
+
+  // SWAP OWNER
+  // Software's swap is marked from its request until pending clears. Any other
+  // pending swap is the round's, which sets pending in the cycle busy falls.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      software_swap_waiting <= 1'b0;
+    end else if (software_swap) begin
+      software_swap_waiting <= 1'b1;
+    end else if (!swap_pending) begin
+      software_swap_waiting <= 1'b0;
     end
   end
 
