@@ -9,6 +9,10 @@ resets, the calibration and the register map, were then reviewed in the same
 way. We worked concrete cases through both documents, recomputed their ranges
 and depths, and kept only faults that a failing case shows (S1 to S8).
 
+A second review of the plan, by reading alone, raised five cases (P1 to P5),
+which we worked through the specification and the RTL as they stood. Four held
+for the plan, and P3 and P5 were already handled by the specification.
+
 R3, R8 and R9 are layout findings, and their fixes are described with the
 floorplan and the clock plan.
 
@@ -231,6 +235,65 @@ Findings
      - Every clock gate is enabled while the core reset is active
        (specification, section Pipeline and cycle schedule).
      - Four-state reset simulation, with every register checked after reset.
+   * - P1. Block-state rounding holds the states away from zero
+     - ``A8`` = 511, ``W1`` = -1000 and zero codes. ``(A8 * W1) >> 9``
+       rounds toward minus infinity, so ``W1`` sticks at any value from -1 to
+       -511, and ``W2`` gains ``8 * P`` every block and leaves the state range.
+       Round half up sticks at +256 instead. The model copied the rounding, so
+       every comparison passed.
+     - high
+     - Each block loop keeps the 9 fraction bits that it drops (residues
+       ``R1`` and ``R2``) and adds them into the next update, so zero input
+       takes both states to exactly zero for every ``A8``. The in-block shifts
+       of the numerator and the chain hops now round half up, because the
+       loops integrate their bias with a gain near ``1/(1-a)^2`` (a ``w2``
+       bias of about -6.5 at ``A8`` = 480 with floor rounding). Section Exact
+       arithmetic.
+     - ``make model`` (decay to zero from both signs at ``A8`` = 511, 480 and
+       0; loop fixed points; mean bias at ``A8`` = 480). ``test=decay``.
+   * - P2. Offset between the two clock ports
+     - ``s_axi_aclk`` comes from a divider outside the block. If it reaches
+       its port 60 ps after ``clk`` at FF, a 30 ps path from a core register
+       to a register-file flop misses hold, while block sign-off puts both
+       port edges at the same instant.
+     - medium
+     - The interface note sets a limit of 50 ps between the two clock ports,
+       either way round, at every corner. Both SDCs add it as inter-clock
+       uncertainty on setup and hold, in func and shift.
+     - ``signoff`` timing of the top in both modes at SS and FF.
+   * - P3. Software swaps in a half-written calculator set
+     - The calculator has sent the new ``A8`` and ``a`` and is still computing
+       ``p[k]``. Software writes a tap and requests a swap, and the tiles
+       switch to a mixed set.
+     - high
+     - Already handled. The core port refuses every ``COEF_WRITE``,
+       ``SWAP_REQUEST`` and ``CAL_COMMAND`` while a round is busy or a swap is
+       pending, and the round's swap request sets pending in the cycle in
+       which busy clears. ``CAL_STATUS.calibration_owner`` now shows the
+       ownership.
+     - ``test=calibration`` and ``test=registers`` (refusals with SLVERR and
+       the ownership bit).
+   * - P4. A handshake hidden by the AXI reset still reaches the core
+     - ``s_axi_aresetn`` falls while READY is high inside the slave. The
+       master sees no transfer. If the synchronizer's first stage resolves one
+       edge late, the synchronized reset acts at ``h + 3``, but the slave
+       raised the core request (or loaded the register) at ``h + 2``.
+     - medium
+     - The slave loads a register and raises a core request at ``h + 3``, the
+       last edge at which a late synchronized reset can act, and the reset
+       wins there (specification, section Clocks, resets and modes).
+     - ``test=axi_reset_hidden`` (the reset dropped just after the handshake
+       edge, for a swap request and a register write).
+   * - P5. Return register pairs ``W2`` of block ``m - 1`` with ``W1`` of
+       block ``m + 1``
+     - ``W1`` of block ``m`` is written at edge 21 and ``W2`` at 23, so at
+       edge 23 the ``W1`` register already holds block ``m + 1``.
+     - high
+     - Already handled. The specification delays ``W1`` by two registers ahead
+       of tile 7's return register, and the model combines block ``m`` with
+       the states at the end of block ``m - 1`` from the block equations.
+     - ``make model`` (an impulse in each lane against a per-sample cascade at
+       ``a`` = 0.5). ``test=impulse``.
 
 Checked without a fault
 -----------------------

@@ -93,11 +93,11 @@ saturates. Only the output saturates.
 
 .. code-block:: text
 
-   x[n]     = (sum over i < T of b[i] * v2[n-i]) >> 4
+   x[n]     = (sum over i < T of b[i] * v2[n-i] + 8) >> 4
    s1[0]    = x[8m]
-   s1[k]    = wrap(wrap((a * s1[k-1]) >> 14) + x[8m+k])           k = 1..7
+   s1[k]    = wrap(wrap((a * s1[k-1] + 8192) >> 14) + x[8m+k])    k = 1..7
    q[0]     = s1[0]
-   q[k]     = wrap(wrap((a * q[k-1]) >> 14) + s1[k])              k = 1..7
+   q[k]     = wrap(wrap((a * q[k-1] + 8192) >> 14) + s1[k])       k = 1..7
    u[k]     = wrap(W2 + (k+1) * W1)
    w2[8m+k] = wrap(((p[k] * u[k]) >> 14) + q[k])
    T1       = A8 * W1 + R1
@@ -120,13 +120,57 @@ the new ``A8``. The residues are internal to the block update of tile 7. No
 port, link or register carries them, and software cannot read them.
 
 ``x`` never wraps: 16 taps of at most 2 x 8 stay below 2^9 in the state
-format. The in-block chains and the combine still round toward minus infinity,
-so ``s1[7]`` and ``q[7]`` are low by a few codes on average, and the loops
-integrate that. ``w2`` therefore carries a negative bias that grows as
-``1/(1-a)^2``. Under random codes it is about -0.1 at ``a = 0.9``
-(``A8 = 220``), -0.8 at ``A8 = 424`` and -6.5 at ``A8 = 480``, and at
-``A8 = 511`` it drives ``W2`` out of its range, so that ``W2`` wraps. The
-residues remove only the loops' own share of the bias, a tenth or less.
+format. The numerator and the in-block chains round half up, because the loops
+integrate any mean error of ``s1[7]`` and ``q[7]`` with a gain of about
+``1/(1-a)^2`` per sample, and a shift toward minus infinity there would bias
+``w2`` by -6.4 at ``A8 = 480``. The combine rounds toward minus infinity. Its
+error is not integrated and lowers ``w2`` by half a state code on average,
+about 1/8 of an output LSB.
+
+Half up still rounds every tie up, and ties are frequent when the operands
+have few low bits set. With the nominal ``(1, -2, 1)`` numerator every ``x`` is
+a multiple of 1024, so the first product of each chain is a tie in up to a
+quarter of the blocks. At gain 0.9 the taps leave ties in ``x`` itself, in an
+eighth of the samples. Under random codes the mean of ``w2`` then lies above
+the exact block form by the amounts below, in units of 1024 state codes, taken
+over 19,000 blocks after 1,000 blocks of settling (50,000 after 10,000 at
+``A8 = 511``). Nothing wraps unless stated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``A8``
+     - ``a``
+     - taps
+     - bias of ``w2``
+   * - 220
+     - 14742
+     - ``(1, -2, 1)``
+     - +0.0004
+   * - 424
+     - 16002
+     - ``(1, -2, 1)``
+     - +0.019
+   * - 480
+     - 16252
+     - ``(1, -2, 1)``
+     - +0.26
+   * - 480
+     - 16252
+     - ``0.9 * (1, -2, 1)``
+     - +0.93
+   * - 511
+     - 16380
+     - ``0.25 * (1, -2, 1)``
+     - +150
+   * - 511
+     - 16380
+     - ``(1, -2, 1)``
+     - beyond the state range, ``u`` and ``w2`` wrap
+
+At ``A8 = 511`` one code of mean error in each block moves ``w2`` by about
+2 x 10^6 state codes, so even the tie bias takes ``w2`` far from its exact
+value and saturates the output.
 
 Zero codes make every in-block value zero, and both states then reach exactly
 zero from any value for every ``A8`` from 0 to 511. ``V = 512 * W1 + R1``

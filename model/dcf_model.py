@@ -181,14 +181,14 @@ class Filter:
         x = []
         for k in range(LANES):
             n = HISTORY + k
-            x.append(sum(c.b[i] * stage2[n - i] for i in range(self.taps)) >> 4)
+            x.append((sum(c.b[i] * stage2[n - i] for i in range(self.taps)) + 8) >> 4)
 
         # PARTIAL STATES
         s1 = [x[0]]
         q = [x[0]]
         for k in range(1, LANES):
-            s1.append(self.wrap(self.wrap((c.a * s1[k - 1]) >> 14, "s1") + x[k], "s1"))
-            q.append(self.wrap(self.wrap((c.a * q[k - 1]) >> 14, "q") + s1[k], "q"))
+            s1.append(self.wrap(self.wrap(rnd(c.a * s1[k - 1]), "s1") + x[k], "s1"))
+            q.append(self.wrap(self.wrap(rnd(c.a * q[k - 1]), "q") + s1[k], "q"))
 
         # COMBINE WITH THE STATES OF BLOCK m-1
         w2 = []

@@ -53,17 +53,18 @@ def block_form_float(v2, b, a, p, a8):
 def rounding_bound(b, a, p, a8):
     """Largest distance of the integer w2 from the exact block form, in state codes, per lane.
 
-    x and every shift of the in-block chains and the combine drop less than
-    one code. A block state stays within one code of the same loop driven
-    exactly by its integer input, because its residue keeps V = 512 * W + R
-    between the exact loop and one code above it. The loops' gain 1 / (1 - A8)
-    then carries the input errors into W1 and W2.
+    x and every shift of the in-block chains round half up and are off by at
+    most half a code, and the combine rounds down and drops less than one. A
+    block state stays within one code of the same loop driven exactly by its
+    integer input, because its residue keeps V = 512 * W + R between the exact
+    loop and one code above it. The loops' gain 1 / (1 - A8) then carries the
+    input errors into W1 and W2.
     """
-    s1 = [1.0]
-    q = [1.0]
+    s1 = [0.5]
+    q = [0.5]
     for k in range(1, LANES):
-        s1.append(abs(a) * s1[k - 1] + 2)
-        q.append(abs(a) * q[k - 1] + 1 + s1[k])
+        s1.append(abs(a) * s1[k - 1] + 1)
+        q.append(abs(a) * q[k - 1] + 0.5 + s1[k])
     gain = 1 / (1 - abs(a8))
     driven = s1[7] * gain
     W1 = driven + 1
@@ -142,7 +143,7 @@ class LookAheadTest(unittest.TestCase):
                 self.assertFalse(dcf.wraps)
                 for n, state in enumerate(states):
                     self.assertLessEqual(abs(state * LSB - exact[n]), bound[n % LANES] * LSB, msg=f"n = {n}")
-                self.assertLess(max(bound) * LSB, 0.25)
+                self.assertLess(max(bound) * LSB, 0.125)
 
     def test_integer_within_rounding_bound_of_cascade(self):
         # With a = 0.5 every stored coefficient is exact, so the bound holds
@@ -159,7 +160,99 @@ class LookAheadTest(unittest.TestCase):
 
         for n, state in enumerate(states):
             self.assertLessEqual(abs(state * LSB - cascade[n]), bound[n % LANES] * LSB, msg=f"n = {n}")
-        self.assertLess(max(bound) * LSB, 0.02)
+        self.assertLess(max(bound) * LSB, 0.01)
+
+
+# ROUNDING BIAS
+
+def error_gains(coefficients):
+    """Change of the mean of w2, in state codes, per code of error at one rounding in every block.
+
+    ("s1", k) stands for x[k] and for the shift into s1[k], which both enter
+    s1[k], and ("q", k) for the shift into q[k]. The states then move to the
+    loops' new fixed point, W1 by s1[7] / (1 - A8) and W2 by
+    (q[7] + 8 * A8 * W1) / (1 - A8).
+    """
+    a = coefficients.a / 16384
+    a8 = coefficients.a8 / 512
+    p = [power / 16384 for power in coefficients.p]
+    gains = {}
+    for j in range(LANES):
+        decay = [a ** (k - j) if k >= j else 0.0 for k in range(LANES)]
+        entries = {"s1": (decay, [(k - j + 1) * decay[k] for k in range(LANES)]),
+                   "q": ([0.0] * LANES, decay)}
+        for chain, (s1, q) in entries.items():
+            W1 = s1[7] / (1 - a8)
+            W2 = (q[7] + 8 * a8 * W1) / (1 - a8)
+            gains[chain, j] = sum(p[k] * (W2 + (k + 1) * W1) + q[k] for k in range(LANES)) / LANES
+    return gains
+
+
+def bias_bound(coefficients, tie_means, blocks):
+    """Bound on the mean error of w2 over blocks, in state codes, for random codes and three taps.
+
+    Every rounding ahead of the loops is off by at most half a code, and its
+    mean is the mean of its ties (tie_means, derived from the codes and taps)
+    plus what the other dropped bits leave, which the spread term covers. The
+    chains restart in every block, so the errors of block m depend only on the
+    codes that its three taps reach, and those of blocks two apart are
+    independent. Taking the roundings of one block as fully correlated, the
+    mean over the run then has a standard deviation of at most
+    sqrt(3 / (4 * blocks)) times the sum of the gains. Two codes are added for
+    the combine, which rounds down by less than one code and is not
+    integrated, and for the loops, whose residues leave only terms at the
+    window's ends, well below one code here.
+    """
+    gains = error_gains(coefficients)
+    expected = sum(gains[site] * mean for site, mean in tie_means.items())
+    sites = [("s1", k) for k in range(LANES)] + [(chain, k) for chain in ("s1", "q") for k in range(1, LANES)]
+    spread = math.sqrt(3 / (4 * blocks)) * sum(abs(gains[site]) for site in sites)
+    return abs(expected) + 5 * spread + 2
+
+
+def nominal_set(a8, gain):
+    numerator = [16384, -32768, 16384] + [0] * (TAPS - 3)
+    coefficients = model.calculate(model.nearest_pole(a8), gain, 0, numerator, 0x4000)
+    assert coefficients.a8 == a8
+    return coefficients
+
+
+class BiasTest(unittest.TestCase):
+    # A8 = 480 puts 1 / (1 - a)^2 near 15,500, so rounding toward minus
+    # infinity in the numerator or the chains biases w2 by several units.
+    SETTLE = 512
+    BLOCKS = 32768
+
+    def mean_error(self, coefficients, seed):
+        count = LANES * (self.SETTLE + self.BLOCKS)
+        v2 = random_codes(random.Random(seed), count)
+        exact = block_form_float(v2, **values(coefficients))
+        _, states, dcf = integer_run(coefficients, [0] * count, v2)
+        self.assertFalse(dcf.wraps)
+        start = LANES * self.SETTLE
+        return sum(state - exact[n] / LSB for n, state in enumerate(states) if n >= start) / (count - start)
+
+    def test_nominal_taps(self):
+        # Every x is 1024 times a second difference of the codes, and a * 1024
+        # is 2^12 times an odd number modulo 2^14. The first shift of each
+        # chain therefore drops 0, 1, 2 or 3 quarters of 2^14, each in a
+        # quarter of the blocks, and rounds up by 1/8 code on average.
+        coefficients = nominal_set(480, 0x4000)
+        self.assertEqual(coefficients.a % 8, 4)
+        error = self.mean_error(coefficients, seed=17)
+        bound = bias_bound(coefficients, {("s1", 1): 1 / 8, ("q", 1): 1 / 8}, self.BLOCKS)
+        self.assertLess(abs(error), bound, msg=f"a = {coefficients.a}")
+
+    def test_scaled_taps(self):
+        # At gain 0.9 the sum is 14746 times a second difference of the codes,
+        # and 14746 is 10 modulo 16. x therefore drops 0, 2, 4 .. 14 sixteenths,
+        # each in an eighth of the samples, and rounds up by 1/16 code on
+        # average.
+        coefficients = nominal_set(480, 14746)
+        self.assertEqual(coefficients.b[:3], (14746, -29492, 14746))
+        error = self.mean_error(coefficients, seed=18)
+        bound = bias_bound(coefficients, {("s1", k): 1 / 16 for k in range(LANES)}, self.BLOCKS)
+        self.assertLess(abs(error), bound, msg=f"a = {coefficients.a}")
 
 
 # REVIEW CASES
@@ -190,7 +283,7 @@ class PairingTest(unittest.TestCase):
     def test_impulse_in_each_lane_follows_cascade(self):
         # The per-sample cascade knows nothing of blocks, so a block combined
         # with states of the wrong block shows as an error of hundreds of
-        # codes against a bound of about 14.
+        # codes against a bound of about 10.
         coefficients = flat_set(TAPS, b=(16384,) + (0,) * (TAPS - 1), a=8192,
                                 p=tuple(16384 >> (k + 1) for k in range(LANES)), a8=2)
         bound = rounding_bound(**values(coefficients))
@@ -203,7 +296,7 @@ class PairingTest(unittest.TestCase):
                 self.assertEqual(states[LANES * 2 + lane], 7 * 1024)
                 for n, state in enumerate(states):
                     self.assertLessEqual(abs(state * LSB - cascade[n]), bound[n % LANES] * LSB, msg=f"n = {n}")
-        self.assertLess(max(bound), 15)
+        self.assertLess(max(bound), 11)
 
 
 def settling_blocks(a8, state):
@@ -431,8 +524,9 @@ class FitTest(unittest.TestCase):
 
 class WrapAndSaturationTest(unittest.TestCase):
     def test_states_wrap(self):
-        # With a = 1.0, A8 = 0 and p[k] = 1.0 no product drops a bit, so the
-        # model must equal the unbounded sums taken modulo 2^20.
+        # With a = 1.0, A8 = 0 and p[k] = 1.0 no product after the numerator
+        # drops a bit, so the model must equal the unbounded sums taken modulo
+        # 2^20.
         coefficients = flat_set(TAPS, b=(32767,) * TAPS, a=16384, p=(16384,) * LANES)
         dcf = model.Filter(TAPS, coefficients)
         W1 = 0
@@ -442,7 +536,7 @@ class WrapAndSaturationTest(unittest.TestCase):
         for m in range(4):
             v2 = [7] * LANES
             history += v2
-            x = [sum(32767 * history[LANES * m + k - i] for i in range(TAPS) if LANES * m + k >= i) >> 4
+            x = [(sum(32767 * history[LANES * m + k - i] for i in range(TAPS) if LANES * m + k >= i) + 8) >> 4
                  for k in range(LANES)]
             s1 = [sum(x[:k + 1]) for k in range(LANES)]
             q = [sum(s1[:k + 1]) for k in range(LANES)]
