@@ -67,7 +67,9 @@
       "+test=core_reset_traffic",
       "+test=axi_reset_traffic",
       "+test=calibration",
-      "+test=registers"
+      "+test=registers",
+      "+test=decay",
+      "+test=axi_reset_hidden"
     ]
   },
   "spec": "doc/specification.rst",
