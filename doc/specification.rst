@@ -172,8 +172,9 @@ At ``A8 = 511`` one code of mean error in each block moves ``w2`` by about
 2 x 10^6 state codes, so even the tie bias takes ``w2`` far from its exact
 value and saturates the output.
 
-Zero codes make every in-block value zero, and both states then reach exactly
-zero from any value for every ``A8`` from 0 to 511. ``V = 512 * W1 + R1``
+Once the numerator window holds only zero codes, which is at most two blocks
+after the last non-zero code, every in-block value is zero, and both states
+then reach exactly zero from any value for every ``A8`` from 0 to 511. ``V = 512 * W1 + R1``
 becomes ``A8 * W1 + R1`` at every block. It falls while ``W1 > 0`` and rises
 while ``W1 < 0``, and neither way can it step past the range 0 to 511, in
 which ``W1`` is zero and ``V`` stays. ``W1`` is therefore zero after at most
