@@ -44,3 +44,39 @@ of these copies is kept.
        y and layer and one flop's SI disconnected
      - the unmatched pair, the broken chain and 1,882 of 2,231 flops on the
        chains were reported
+   * - flat timing of the row (``checks/flat_timing.tcl``)
+     - a copy of the functional SDC with the clock at 700 ps, on the placed
+       row with estimated parasitics; the routed SPEF left out without
+       ``ESTIMATED=1``
+     - ``FAIL row: setup misses by 198.8 ps`` and a miss on every ``ps1``
+       and ``ps2`` link (``FAIL channel 0|1 ps2: setup misses by 44.5 ps``);
+       ``FAIL tile SPEF is missing``
+   * - clock skew of the row (``checks/clock_skew.tcl``)
+     - a copy of the top netlist after the tree with ten ``BUFx2`` between
+       the trunk and tile 4's clock pin
+     - the row's arrivals spread over 316.6 ps, and channels 3|4 and 4|5
+       over 221.4 and 219.3 ps, each a ``FAIL``
+   * - SLVT share (``checks/slvt_share.tcl``)
+     - a copy of the placed tile with every third logic cell swapped to its
+       SLVT twin
+     - ``FAIL dcf_tile: 33.5% of the cells are SLVT, above 25%`` and 30.8%
+       for the top with eight tiles
+   * - tile pin alignment (``checks/pin_alignment.tcl``)
+     - a copy of the placed top with tile 3 moved up by 0.192 um
+     - 216 of 756 pairs failed, for example ``g_tile[2].u_tile/ps1_out[0]
+       (M4) and g_tile[3].u_tile/ps1_in[0] (M4) are 0.192 um apart in y``
+   * - utilization (``checks/utilization.tcl``)
+     - a copy of the placed tile with every tenth logic cell removed
+     - ``FAIL dcf_tile: utilization 59.8% is more than 2 points from the
+       planned 62%``
+   * - four-state reset run (``checks/four_state.sh``)
+     - a copy of the placed top netlist with tile 0's ``rst_n`` tied high
+     - an error in each of the 133 cycles watched, ``dec_valid`` unknown
+       for the first 18 and lane 0 of ``dec_data`` unknown after them
+   * - scan shift (``checks/scan_shift.py``)
+     - a copy of the placed tile netlist in which one flop of chain 2 takes
+       the scan input of the flop before it, so that chain skips a flop; a
+       chain listing from a later tile build than the netlist
+     - chain 2 of the tile and chains 2, 6, ... 30 of the top failed (38 of
+       64 bits wrong in the tile); the stale listing gave ``tile flop ... is
+       on no listed chain``
