@@ -6,7 +6,8 @@ JOBS ?= 8
 TILE_RESULTS := build/dcf_tile/results/asap7/dcf_tile/base
 TOP_RESULTS := build/recorder_dcf/results/asap7/recorder_dcf/base
 
-.PHONY: test model function tile-ci top-synth early tile-place tile-views top-place clean
+.PHONY: test model function tile-ci top-synth early tile-place tile-views top-place layout signoff signoff-tile \
+	signoff-top checks handoff clean
 
 # CI
 test: model function tile-ci top-synth early
@@ -18,8 +19,8 @@ model:
 
 # FUNCTION
 function:
-	$(SIGNOFF) run signoff/dcf_tile.toml --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/dcf_tile.function
-	$(SIGNOFF) run signoff/recorder_dcf.toml --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/recorder_dcf.function
+	$(SIGNOFF) run signoff/dcf_tile.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/dcf_tile.function
+	$(SIGNOFF) run signoff/recorder_dcf.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/recorder_dcf.function
 
 # FLOW
 tile-ci:
@@ -41,6 +42,64 @@ top-place: tile-views
 early:
 	$(SIGNOFF) run signoff/dcf_tile.toml --early $(TILE_RESULTS)/3_3_place_gp.odb --out build/signoff/dcf_tile.early
 	$(SIGNOFF) run signoff/recorder_dcf.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/recorder_dcf.early
+
+# SIGN-OFF
+# Rebuilds both levels from synthesis to GDS, runs the command on each level and the project's own checks,
+# and gathers the hand-off views. It takes hours and runs outside CI. Every step after the layout runs even
+# when one before it fails, and the target fails at the end if any did.
+signoff: layout
+	$(MAKE) -k signoff-tile signoff-top checks handoff
+
+layout:
+	$(MAKE) -C flow/dcf_tile layout
+	$(MAKE) -C flow/recorder_dcf layout
+
+signoff-tile:
+	$(SIGNOFF) run signoff/dcf_tile.toml -j $(JOBS) --out build/signoff/dcf_tile
+
+signoff-top:
+	$(SIGNOFF) run signoff/recorder_dcf.toml -j $(JOBS) --out build/signoff/recorder_dcf
+
+# OWN CHECKS
+# Reports go to build/checks. The flat runs read the final netlists and SPEF of both levels.
+CHECKS := flat-timing-slow flat-timing-fast clock-skew-slow clock-skew-fast slvt pin-alignment utilization \
+	four-state scan-shift
+
+checks: $(addprefix check-,$(CHECKS))
+
+check-flat-timing-slow check-flat-timing-fast: check-flat-timing-%:
+	CORNER=$* sta -no_init -threads 2 -exit checks/flat_timing.tcl
+
+check-clock-skew-slow check-clock-skew-fast: check-clock-skew-%:
+	CORNER=$* sta -no_init -threads 2 -exit checks/clock_skew.tcl
+
+check-slvt:
+	openroad -no_init -exit checks/slvt_share.tcl
+
+check-pin-alignment:
+	openroad -no_init -exit checks/pin_alignment.tcl
+
+check-utilization:
+	openroad -no_init -exit checks/utilization.tcl
+
+check-four-state:
+	checks/four_state.sh
+
+check-scan-shift:
+	$(PYTHON) checks/scan_shift.py
+
+# HAND-OFF VIEWS
+# GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC of recorder_dcf, with the tile-pin alignment report.
+HANDOFF := build/handoff
+
+handoff:
+	mkdir -p $(HANDOFF)
+	$(MAKE) -C flow/recorder_dcf views VIEWS_DIR=$(abspath $(HANDOFF))
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/recorder_dcf.gds
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/recorder_dcf.v
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/recorder_dcf.spef
+	cp constraints/recorder_dcf_func.sdc constraints/recorder_dcf_shift.sdc $(HANDOFF)
+	REPORT=$(HANDOFF)/recorder_dcf_pin_alignment.rpt openroad -no_init -exit checks/pin_alignment.tcl
 
 clean:
 	rm -rf build/*

@@ -1,10 +1,14 @@
 include = "signoff/dcf_tile.limits.toml"
 design = "designs/dcf_tile.json"
 
+# The flow's work folder; another build of the tile is judged with -D work=FOLDER.
+[vars]
+work = "build/dcf_tile"
+
 [files]
-synth = "build/dcf_tile/results/asap7/dcf_tile/base/1_2_yosys.v"
-odb = "build/dcf_tile/results/asap7/dcf_tile/base/6_final.odb"
-gds = "build/dcf_tile/results/asap7/dcf_tile/base/6_final.gds"
+synth = "$work/results/asap7/dcf_tile/base/1_2_yosys.v"
+odb = "$work/results/asap7/dcf_tile/base/6_final.odb"
+gds = "$work/results/asap7/dcf_tile/base/6_final.gds"
 
 # SRAMs of the top, which the tile's bench simulates around it
 [[macro]]
@@ -15,6 +19,13 @@ name = "fakeram7_256x32"
 
 [[macro]]
 name = "fakeram_256x64"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin and stitches four chains after global placement"
 
 [[mode]]
 name = "func"

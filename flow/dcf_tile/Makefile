@@ -17,7 +17,9 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TILE_FLOW)/
 
 include $(COMMON)/liberty.mk
 
-.PHONY: synth place global_place ci cts check check-func check-shift check-floorplan report views clean
+.PHONY: synth place global_place ci layout cts grt route eco final check check-func check-shift check-floorplan \
+	report report-placed report-cts report-grt report-routed report-routed-func \
+	report-routed-shift views clean
 
 # Synthesis maps without SLVT, so that only the repairs, which swap cells on failing paths, use it.
 # The requirement caps SLVT at a quarter of the cells.
@@ -50,8 +52,40 @@ global_place: synth
 # CI runs synthesis and the checks at global placement with the project's own settings.
 ci: global_place
 
+# Every stage from the clock tree on restarts from the database that the stage before saved, so a
+# changed stage is run again alone. layout runs them all in order after placement.
+layout: place
+	$(MAKE) -f $(TILE_FLOW)/Makefile cts
+	$(MAKE) -f $(TILE_FLOW)/Makefile grt
+	$(MAKE) -f $(TILE_FLOW)/Makefile route
+	$(MAKE) -f $(TILE_FLOW)/Makefile eco
+	$(MAKE) -f $(TILE_FLOW)/Makefile final
+	$(MAKE) -f $(TILE_FLOW)/Makefile views
+
+# The tree is built from the placed database. Its hook reads the SDC again on the built tree, so that
+# every port budget counts from the registers' mean arrival, and then repairs setup and hold.
 cts: $(SEQUENTIAL_VIEWS)
-	$(ORFS) cts
+	$(ORFS) do-cts
+	$(MAKE) -f $(TILE_FLOW)/Makefile report-cts
+
+# Global routing is a stage of its own, so that its congestion and slack are judged before the
+# detailed router starts.
+grt: $(SEQUENTIAL_VIEWS)
+	$(ORFS) do-5_1_grt
+	$(MAKE) -f $(TILE_FLOW)/Makefile report-grt
+
+route: $(SEQUENTIAL_VIEWS)
+	$(ORFS) do-5_2_route do-5_3_fillcell
+
+# The ECO times the routed database with its own extraction and the SDC read afresh, repairs what
+# still fails, and writes the database that the final stage takes.
+eco: $(SEQUENTIAL_VIEWS)
+	$(ORFS) run RUN_SCRIPT=$(COMMON)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+# Final database, DEF, netlist and SPEF, then the GDS.
+final: $(SEQUENTIAL_VIEWS)
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(MAKE) -f $(TILE_FLOW)/Makefile report-routed
 
 check: check-func check-shift check-floorplan
 
@@ -66,22 +100,44 @@ check-func check-shift: check-%: $(SEQUENTIAL_VIEWS)
 		DESIGN_ODB=$(PLACED) CHECK_SDC=$(PROJECT)/constraints/dcf_tile_$*.sdc \
 		CHECK_POWER_GRID=$(if $(filter func,$*),1,0)
 
-report: $(SEQUENTIAL_VIEWS)
-	$(ORFS) run RUN_SCRIPT=$(COMMON)/report_placed.tcl \
-		RUN_LOG_NAME_STEM=report_placed DESIGN_ODB=$(PLACED) OUTPUT_DIR=$(WORK)/placed
+# Slack of both corners, cells, utilization and the tree, with the parasitics that each stage has, and a
+# picture. The routed database is timed on its extracted SPEF in both modes.
+report: report-placed
+
+report-placed: $(SEQUENTIAL_VIEWS)
+	$(ORFS) run RUN_SCRIPT=$(COMMON)/report_layout.tcl RUN_LOG_NAME_STEM=report_placed \
+		DESIGN_ODB=$(PLACED) REPORT_SDC=$(PROJECT)/constraints/dcf_tile_func.sdc OUTPUT_DIR=$(WORK)/placed
+
+report-cts report-grt: report-%: $(SEQUENTIAL_VIEWS)
+	$(ORFS) run RUN_SCRIPT=$(COMMON)/report_layout.tcl RUN_LOG_NAME_STEM=report_$* \
+		DESIGN_ODB=$(RESULTS)/$(if $(filter cts,$*),4_cts,5_1_grt).odb \
+		REPORT_SDC=$(PROJECT)/constraints/dcf_tile_func.sdc OUTPUT_DIR=$(WORK)/$*
+
+report-routed: report-routed-func report-routed-shift
+
+report-routed-func report-routed-shift: report-routed-%: $(SEQUENTIAL_VIEWS)
+	$(ORFS) run RUN_SCRIPT=$(COMMON)/report_layout.tcl RUN_LOG_NAME_STEM=report_routed_$* \
+		DESIGN_ODB=$(RESULTS)/6_final.odb REPORT_SPEF=$(RESULTS)/6_final.spef \
+		REPORT_SDC=$(PROJECT)/constraints/dcf_tile_$*.sdc OUTPUT_DIR=$(WORK)/routed \
+		REPORT_PICTURE=$(if $(filter func,$*),1,0)
 
 # The abstract comes from the latest stage present, down to the global placement that CI leaves, which
 # is enough for the top's synthesis. Each Liberty view is written in a session with only its corner
-# loaded, since with several the fast view takes the slow clock-to-output.
+# loaded, since with several the fast view takes the slow clock-to-output. Views of the final
+# database are timed on its SPEF and come with its GDS.
 VIEWS := $(WORK)/views
 VIEW_SOURCE ?= $(firstword $(wildcard $(RESULTS)/6_final.odb $(RESULTS)/5_route.odb $(RESULTS)/4_cts.odb \
 	$(PLACED) $(RESULTS)/3_3_place_gp.odb))
 
 views: views-slow views-fast views-typical
+ifeq ($(notdir $(VIEW_SOURCE)),6_final.odb)
+	cp $(RESULTS)/6_final.gds $(VIEWS)/dcf_tile.gds
+endif
 
 views-slow views-fast views-typical: views-%: $(SEQUENTIAL_VIEWS)
 	$(ORFS) NUM_CORES=2 run RUN_SCRIPT=$(TILE_FLOW)/write_views.tcl RUN_LOG_NAME_STEM=views_$* \
 		CORNERS=$* DESIGN_ODB=$(VIEW_SOURCE) VIEWS_DIR=$(VIEWS) WRITE_LEF=$(if $(filter slow,$*),1,0)
 
 clean:
-	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/reports $(WORK)/objects $(WORK)/placed $(WORK)/liberty $(WORK)/views
+	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/reports $(WORK)/objects $(WORK)/liberty $(WORK)/views \
+		$(WORK)/placed $(WORK)/cts $(WORK)/grt $(WORK)/routed

@@ -7,9 +7,10 @@ read_db $::env(DESIGN_ODB)
 set ::timing_views 1
 read_sdc $::env(FUNC_SDC)
 source $::env(LAYER_PARASITICS_FILE)
+# The routed tile is timed on its extracted SPEF, read for the one corner of this session.
 set stem [file rootname $::env(DESIGN_ODB)]
 if { [file exists $stem.spef] } {
-  read_spef $stem.spef
+  read_spef -corner $::env(CORNERS) $stem.spef
 } else {
   estimate_parasitics -placement
 }

@@ -18,7 +18,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_FLOW)/c
 
 include $(COMMON)/liberty.mk
 
-.PHONY: synth place check check-func check-shift check-floorplan clean
+.PHONY: synth place layout cts grt detail route final eco report check check-func check-shift check-floorplan clean
 
 # Synthesis maps without SLVT, so that only the repairs, which swap cells on failing paths, use it.
 # The first placement without SLVT missed by 48 ps on the calculator's partial products.
@@ -40,6 +40,48 @@ place: synth
 	cp $(RESULTS)/2_1_floorplan.sdc $(RESULTS)/3_place.sdc
 	$(MAKE) -f $(TOP_FLOW)/Makefile check
 
+# Each stage below starts from the database that the stage before saved, so a stage can be run again
+# alone once its inputs are in place. layout runs them all in order after placement.
+layout: place
+	$(MAKE) -f $(TOP_FLOW)/Makefile cts
+	$(MAKE) -f $(TOP_FLOW)/Makefile route
+	$(MAKE) -f $(TOP_FLOW)/Makefile final
+
+# The PRE_CTS hook builds the port buffers, the tile trunk and the strip's taps, and the tree builder
+# works only below the taps. The POST_CTS hook balances the taps against the tiles, joins the SRAM
+# clock pins to the register tree and repairs timing.
+cts: $(SEQUENTIAL_VIEWS)
+	$(ORFS) do-cts
+
+# Detailed routing starts only when global route has no overflow and timing is nearly met.
+grt: $(SEQUENTIAL_VIEWS)
+	$(ORFS) do-5_1_grt
+	$(ORFS) run RUN_SCRIPT=$(TOP_FLOW)/judge_global_route.tcl RUN_LOG_NAME_STEM=5_1_grt_judge
+
+detail: $(SEQUENTIAL_VIEWS)
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+route: grt
+	$(MAKE) -f $(TOP_FLOW)/Makefile detail
+
+# The final database and the GDS, with the tile's layout merged in, then the run's own report. Sign-off
+# reads the bump feed points from a committed copy of what the power grid step wrote, so a stale copy
+# stops the run here.
+final: $(SEQUENTIAL_VIEWS)
+	cmp $(WORK)/reports/asap7/recorder_dcf/base/power_sources.toml $(PROJECT)/signoff/recorder_dcf_bumps.toml
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	$(MAKE) -f $(TOP_FLOW)/Makefile report
+
+# The last violations are repaired on the final database, which is then written and streamed again.
+eco: $(SEQUENTIAL_VIEWS)
+	$(ORFS) run RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(ORFS) do-6_report do-gds
+	$(MAKE) -f $(TOP_FLOW)/Makefile report
+
+report: $(SEQUENTIAL_VIEWS)
+	$(ORFS) run RUN_SCRIPT=$(TOP_FLOW)/report_route.tcl RUN_LOG_NAME_STEM=6_top_report
+
 # Unmatched constraints, unconstrained endpoints, illegal macros and unconnected supplies stop the run here.
 # The two modes are checked side by side on half the threads each, and the power grid, which is the
 # same in both, only with the functional SDC.
@@ -57,4 +99,5 @@ check-floorplan: $(SEQUENTIAL_VIEWS)
 		DESIGN_ODB=$(PLACED)
 
 clean:
-	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/reports $(WORK)/objects $(WORK)/liberty $(WORK)/recorder_dcf_placed.png
+	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/reports $(WORK)/objects $(WORK)/liberty $(WORK)/recorder_dcf_placed.png \
+		$(WORK)/recorder_dcf_routed.png

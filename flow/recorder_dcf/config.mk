@@ -35,6 +35,7 @@ export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import js
 # The flow times the functional mode alone. With scan_en free, its tree to some 3,000 scan flops and
 # all eight tiles would be timed at the core period, a path that neither mode has.
 export FUNC_SDC = $(PROJECT_DIR)/constraints/recorder_dcf_func.sdc
+export SHIFT_SDC = $(PROJECT_DIR)/constraints/recorder_dcf_shift.sdc
 export SDC_FILE = $(FUNC_SDC)
 export ABC_CLOCK_PERIOD_IN_PS = 904
 export ADDER_MAP_FILE =
@@ -48,8 +49,6 @@ export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macro_place.tcl
 export TAPCELL_TCL = $(TOP_FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW_DIR)/bumps.tcl
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
 
 # SCAN
 # The top's own flops form four chains, scan_in[35:32] to scan_out[35:32]. The tiles carry the other 32.
@@ -64,3 +63,29 @@ export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/pins.tcl
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/common/post_place.tcl
+
+# CLOCK TREE
+# The hook builds the port buffers and the tile trunk and leaves only the strip's taps to the tree
+# builder. The repairs follow the latency balance in the top's own POST_CTS hook.
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_trunk.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
+# Routed hold came out up to 15 ps worse than the estimate that the repairs see before routing.
+export HOLD_SLACK_MARGIN = 10
+
+# ROUTING
+# Signals route on M2 to M7, and M8 and M9 carry only the supply mesh.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+# The kit's LEF has no antenna rules, so a repair finds nothing and costs two checks of several minutes
+# each. The detailed route step still runs check_antennas and writes its report.
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# FINISHING
+# The tile's GDS, which its flow copies beside its views, is merged in. The SRAMs have no layout in the
+# kit and stay empty cells.
+export ADDITIONAL_GDS = $(TILE_VIEWS)/dcf_tile.gds
+# Sign-off measures the static drop from the bumps, so the final report does not repeat it from the straps.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
