@@ -3,8 +3,10 @@ Runs
 
 Each row is one flow run that decided something. Slack is at the slow corner
 (SS, 0.63 V, 100 C) with 27 ps setup uncertainty and 5% derates, with ideal
-clocks, since no run here has reached the clock tree. Hold, overflow and DRC
-are not measured before routing.
+clocks up to placement and the built tree after it. Hold is at FF with 8 ps
+uncertainty. Overflow and DRC are not measured before routing. The tile rows
+come from the flow's own reports on its extraction; the top's routing row is
+signoff's slack on its own extraction.
 
 .. list-table::
    :header-rows: 1
@@ -75,3 +77,36 @@ are not measured before routing.
      - not run
      - 17,213 top cells
      - 2,727 um2 of top cells, die 361.152 x 255.96 um
+   * - Tile routing (at global route)
+     - dcf_tile
+     - 12
+     - global route
+     - -7.3
+     - -7
+     - +6.5 ps at FF
+     - none
+     - not run
+     - 24,535
+     - 3,162 um2 of cells, die 38.016 x 129.6 um
+   * - Tile routing (routed, before the ECO stage)
+     - dcf_tile
+     - 12
+     - detailed route
+     - -10.4
+     - -13
+     - +7.6 ps at FF
+     - none
+     - 0 router violations
+     - 24,535 before the ECO
+     - 3,162 um2 of cells, die 38.016 x 129.6 um
+   * - Top routing, first pass
+     - recorder_dcf
+     - 12
+     - GDS, signoff without drc and lvs
+     - +14.8
+     - 0
+     - -13.4 ps at FF, 97 endpoints
+     - none
+     - 0 router violations
+     - 20,992 top cells
+     - 2,869 um2 of top cells, die 361.152 x 255.96 um

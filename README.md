@@ -11,54 +11,74 @@ each) in a row under a top level (`recorder_dcf`) that holds the feeder, the
 calibration engine with six SRAMs, the coefficient writer and an AXI4-Lite
 register file.
 
-![Top level at placement](runs/recorder_dcf_place.png)
+![Top level after its first routing](runs/recorder_dcf_route_first.png)
 
-The design is **not signed off**. Both levels are placed on their designed
-floorplans. Clock trees, routing, GDS and the full `signoff run` are the next
-step.
+The design is **not signed off**. The tile has been taken through the clock
+tree, routing and an ECO stage; the top has been routed once, from the RTL
+before its last change and with tile views from the placed tile. The full
+`signoff run` and the own checks have not yet run on a matching pair of routed
+levels. RTL freeze is declared below.
 
 ## Targets
 
 Figures are from the runs named in the last column (records in `runs/`).
-Slack at placement is with ideal clocks at SS, 27 ps setup uncertainty and 5%
-derates.
+Slack is at SS with 27 ps setup and 8 ps hold uncertainty and 5% derates;
+hold is also at FF.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput | 8 samples per cycle | 8.000 | bench `test=workload` (signoff bench check) |
 | latency, code to sample | at most 44 cycles | 34 | bench `test=workload` |
-| bit-exact output | against the model | all lanes of 10 runs | signoff bench check, both levels |
-| setup, tile, placed | met | -1.4 ps | Tile placement with the split multiplies, TAPS = 12 |
-| setup, top, placed | met | +5.5 ps | Top placement |
-| setup and hold, every mode, SS and FF, routed | met | not measured yet | |
+| bit-exact output | against the model | all lanes of 12 runs | signoff bench check, both levels |
+| setup, tile | met | -7.3 ps at global route, -10.4 ps routed before the ECO | Tile routing (flow reports, own extraction) |
+| hold, tile | met | +6.5 ps FF at global route, +7.6 ps FF routed | Tile routing |
+| setup, top | met | +14.8 ps SS | Top routing, first pass (signoff slack, earlier top RTL) |
+| hold, top | met | -13.4 ps FF, 97 endpoints | Top routing, first pass |
 | input delay, ADC codes | 362 ps | in the SDC, held by `signoff --early` | CI |
 | output delay, test bits | 362 ps | in the SDC, held by `signoff --early` | CI |
 | output delay, decimator | 407 ps | in the SDC, held by `signoff --early` | CI |
 | AXI input and output delay | 904 ps | in the SDC, held by `signoff --early` | CI |
-| skew across the hierarchy | 100 ps | not measured yet (no clock tree) | |
-| SLVT share | at most 25% of cells | tile 0.3%, top 2.0% at placement | Tile placement, TAPS = 12; Top placement |
-| static IR drop | 2% top, 1% tile | top estimate 1.3% VDD, 1.6% VSS on an earlier outline | top floorplan note |
-| facing tile pins | zero offset | 756 of 756 pairs aligned | Top placement |
-| tile-to-tile flat timing | met | not measured yet | |
-| tile size | about 22,000 cells | 21,533 placed at TAPS = 12 | Tile placement, TAPS = 12 |
+| skew across the hierarchy | 100 ps | 105.2 ps SS, 73.8 ps FF, estimated parasitics | own check on a development copy after the tree |
+| tile clock | | insertion 303 ps SS, 167 ps FF, skew 37 ps | Tile routing, at global route |
+| SLVT share | at most 25% of cells | tile 1.2%, top 2.3%, row 1.0% | Tile routing at global route; own check on a development copy |
+| static IR drop | 2% top, 1% tile | not measured (the check stopped on the netlist) | Top routing, first pass |
+| facing tile pins | zero offset | 756 of 756 pairs aligned | own check, top placement |
+| utilization, tile | 62% at first placement | 66.3% placed, 69.5% with the tree | Tile routing |
+| utilization, top | 56% at first placement | 56.5% placed | own check, top placement |
+| tile-to-tile flat timing | met | not measured on routed data | |
+| tile size | about 22,000 cells | 23,223 placed, 24,535 with the tree | Tile routing |
 
 ## Running
 
 The test command is `make test`, which `.ci/run` calls. It runs the model's
-tests, the bench and mutants of both levels through `signoff`, the tile's flow
-through global placement with its checks (constraints, placement, supplies,
-floorplan, pins and scan chains), the top's synthesis, and
-`signoff run --early` on both levels. It took 17 minutes on 15 cores.
+tests, the bench, coverage and mutants of both levels through `signoff`, the
+tile's flow through global placement with its checks (constraints, placement,
+supplies, floorplan, pins and scan chains), the top's synthesis, and
+`signoff run --early` on both levels.
 
-Other targets: `make model`, `make function`, `make tile-place`,
-`make tile-views` and `make top-place`. Every result goes to `build/`.
+`make signoff` rebuilds both levels from synthesis to GDS (`make layout`),
+runs `signoff run` on each, runs the own checks (`make checks`) and gathers
+the hand-off views (`make handoff`: GDS, LEF, SS and FF Liberty, netlist,
+SPEF, SDC and the tile-pin alignment report). It takes hours and runs outside
+CI. Other targets: `make model`, `make function`, `make tile-place`,
+`make tile-views`, `make top-place`, and each stage in `flow/dcf_tile` and
+`flow/recorder_dcf` (`place`, `cts`, `grt`, `route`, `eco`, `final`,
+`views`). Every result goes to `build/`.
 
 Tools that the project needs, all installed on the machine image:
 
 - `signoff`, the project's sign-off command (configured in `signoff/`);
 - OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`);
-- Verilator 5 for the bench; Python 3 for the model;
+- Verilator 5 for the bench and the scan shift run, Icarus Verilog for the
+  four-state run; Python 3 for the model;
 - KLayout's Python module for the layout pictures.
+
+## RTL freeze
+
+RTL is frozen at commit `b94fcf7`. From there on the RTL changes only for a
+reason from a report, a review or a failing test, and each change says which.
+The last changes before the freeze came from a second review of the plan and
+from the model's bias measurement (`runs/review_changes.rst`).
 
 ## Contents
 
@@ -70,21 +90,33 @@ Tools that the project needs, all installed on the machine image:
 | `model/` | bit-exact Python model and its tests; `make_vectors.py` writes `tests/cases/` |
 | `constraints/` | SDC of both levels in modes `func` and `shift` |
 | `flow/` | ORFS configurations and Tcl hooks of both levels |
+| `checks/` | own checks: flat row timing, hierarchy skew, SLVT share, pin alignment, utilization, four-state and scan shift runs |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `designs/` | design descriptions for `signoff` |
 | `runs/` | run table, run records, pictures |
 
 ## Open items
 
-- The tile's mutant score is 25 or 26 of 30 against a bar of 26, depending on
-  whether one equivalence proof finishes. It is listed in `signoff/pending`
-  with the survivors' analysis in `runs/tile_mutants.rst`.
-- Clock trees, routing, extraction, GDS, the full sign-off of both levels,
-  flat timing of the row, skew across the hierarchy and the scan shift
-  simulation have not been run.
-- The tile views that the top uses are written from the placed tile with ideal
-  clocks, so the top's hold and clock balance are not meaningful yet.
-- RTL freeze has not been declared.
+- No `signoff run` has judged a matching pair of routed levels. The tile's
+  ECO stage and final database were still running when this state was
+  recorded, and the top's only routing used the RTL before the AXI slave's
+  last change and tile views from the placed tile.
+- The top's first routing failed sign-off on hold (-13.4 ps at FF, 97
+  endpoints), on the slew of the scan enable net (no buffer tree on
+  `scan_en`), on the SRAM capture registers' clock slew (130 ps against 60)
+  and on four delay nets whose names clash with their buffers, which stopped
+  the power and IR checks. The name clash is mended in the clock hook.
+- The tile's utilization is 66.3% at placement and 69.5% with the tree,
+  against the plan's 62%, on the outline that the top's floorplan is built
+  around. The residue rows and the repairs took the extra area.
+- The filter's state format (20 bits, 10 fraction bits) cannot hold poles
+  with `A8` near 511: rounding noise integrated by the loops leaves the range
+  (specification, section Exact arithmetic).
+- The tile's mutant score is at the bar (26 of 30 with one proved
+  equivalent); it fell to 25 in an earlier run when one equivalence proof ran
+  out of time. It stays listed in `signoff/pending`.
+- The own checks were run on development copies (estimated parasitics), not on
+  the routed levels.
 - The locked limits give `cells = 44000` for the tile and `32000` for the top,
   twice the requirements' 22,000 and 16,000 cells. The run records compare
   the placed counts with the requirements' figures.
