@@ -23,8 +23,9 @@ set_clock_latency -source 0 [all_clocks]
 
 # VIEWS
 set corner $::env(CORNERS)
+set design $::env(DESIGN_NAME)
 file mkdir $::env(VIEWS_DIR)
-write_timing_model -library_name dcf_tile_$corner $::env(VIEWS_DIR)/dcf_tile_$corner.lib
+write_timing_model -library_name ${design}_$corner $::env(VIEWS_DIR)/${design}_$corner.lib
 if { [env_var_equals WRITE_LEF 1] } {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/dcf_tile.lef
+  write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/$design.lef
 }

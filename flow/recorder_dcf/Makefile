@@ -18,7 +18,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_FLOW)/c
 
 include $(COMMON)/liberty.mk
 
-.PHONY: synth place layout cts grt detail route final eco report check check-func check-shift check-floorplan clean
+.PHONY: views views-slow views-fast synth place layout cts grt detail route final eco report check check-func check-shift check-floorplan clean
 
 # Synthesis maps without SLVT, so that only the repairs, which swap cells on failing paths, use it.
 # The first placement without SLVT missed by 48 ps on the calculator's partial products.
@@ -97,6 +97,15 @@ check-func check-shift: check-%: $(SEQUENTIAL_VIEWS)
 check-floorplan: $(SEQUENTIAL_VIEWS)
 	$(ORFS) run RUN_SCRIPT=$(TOP_FLOW)/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 		DESIGN_ODB=$(PLACED)
+
+# Hand-off views of the block from its final database, each Liberty in a session with its corner alone.
+VIEWS_DIR ?= $(WORK)/views
+
+views: views-slow views-fast
+
+views-slow views-fast: views-%: $(SEQUENTIAL_VIEWS)
+	$(ORFS) NUM_CORES=2 run RUN_SCRIPT=$(PROJECT)/flow/dcf_tile/write_views.tcl RUN_LOG_NAME_STEM=views_$* \
+		CORNERS=$* DESIGN_ODB=$(RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS_DIR) WRITE_LEF=$(if $(filter slow,$*),1,0)
 
 clean:
 	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/reports $(WORK)/objects $(WORK)/liberty $(WORK)/recorder_dcf_placed.png \
