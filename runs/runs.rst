@@ -110,3 +110,14 @@ signoff's slack on its own extraction.
      - 0 router violations
      - 20,992 top cells
      - 2,869 um2 of top cells, die 361.152 x 255.96 um
+   * - Tile routing (final, after the ECO stage)
+     - dcf_tile
+     - 12
+     - GDS
+     - -7.4
+     - -7
+     - +6.9 ps at FF (shift mode -13.1 ps)
+     - none
+     - 0 router violations
+     - 24,564
+     - 3,164 um2 of cells, die 38.016 x 129.6 um

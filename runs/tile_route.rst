@@ -69,8 +69,36 @@ removes every signal wire and routes the whole tile again from its guides.
      - 69.5%
      - -10.4 ps
      - +7.6 ps
+   * - final, after the ECO
+     - 24,564
+     - 69.6%
+     - -7.4 ps
+     - +6.9 ps (shift mode -13.1 ps)
 
-Unchecked when this record was written: the ECO stage's second routing, the
-final database and GDS, the views from the routed tile, and the tile's
-``signoff run``. The picture is the tile at global route
-(``dcf_tile_global_route.png``).
+The ECO stage's own timing after its second routing read +0.9 ps setup at SS
+and +9.5 ps hold at FF, with no router violation. The final stage's report on
+the final database, with its own extraction, reads worse, and shows hold in
+shift mode, which the ECO does not repair because the flow times the
+functional SDC only:
+
+.. code-block:: text
+
+   6_final, dcf_tile_func.sdc, extracted parasitics
+   cells 24564 (3164 um2): 2248 scan flops, 52 clock gates, 311 clock buffers, 4933 other buffers and inverters, 294 SLVT (1.2%)
+   utilization 69.6% of the core, cells and taps
+   slow: setup WNS -7.4 ps, TNS -7 ps; hold WNS 17.1 ps, TNS 0 ps
+   fast: setup WNS 72.9 ps, TNS 0 ps; hold WNS 6.9 ps, TNS 0 ps
+   slow: clock clk at 2248 registers, insertion 268.4 ps (252.7 to 289.2), skew 36.5 ps
+   fast: clock clk at 2248 registers, insertion 150.5 ps (140.5 to 162.0), skew 21.5 ps
+   6_final, dcf_tile_shift.sdc, extracted parasitics
+   slow: hold WNS -2.9 ps, TNS -19 ps
+   fast: hold WNS -13.1 ps, TNS -483 ps
+
+The shift-mode hold misses need the ECO to time and repair the shift SDC as
+well, and the two setup readings differ by 8 ps between the ECO's extraction
+and the final one, which the next run must explain before it trusts either.
+
+Unchecked when this record was written: the views from the routed tile and
+the tile's ``signoff run``, which was started on the final database. The
+pictures are the tile at global route (``dcf_tile_global_route.png``) and the
+final tile (``dcf_tile_route.png``).

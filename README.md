@@ -14,8 +14,8 @@ register file.
 ![Top level after its first routing](runs/recorder_dcf_route_first.png)
 
 The design is **not signed off**. The tile has been taken through the clock
-tree, routing and an ECO stage; the top has been routed once, from the RTL
-before its last change and with tile views from the placed tile. The full
+tree, routing and an ECO stage to GDS; the top has been routed once, from the
+RTL before its last change and with tile views from the placed tile. The full
 `signoff run` and the own checks have not yet run on a matching pair of routed
 levels. RTL freeze is declared below.
 
@@ -30,8 +30,8 @@ hold is also at FF.
 | throughput | 8 samples per cycle | 8.000 | bench `test=workload` (signoff bench check) |
 | latency, code to sample | at most 44 cycles | 34 | bench `test=workload` |
 | bit-exact output | against the model | all lanes of 12 runs | signoff bench check, both levels |
-| setup, tile | met | -7.3 ps at global route, -10.4 ps routed before the ECO | Tile routing (flow reports, own extraction) |
-| hold, tile | met | +6.5 ps FF at global route, +7.6 ps FF routed | Tile routing |
+| setup, tile | met | -7.4 ps SS on the final database (-10.4 ps before the ECO) | Tile routing (flow reports, own extraction) |
+| hold, tile | met | +6.9 ps FF in func, -13.1 ps FF in shift | Tile routing |
 | setup, top | met | +14.8 ps SS | Top routing, first pass (signoff slack, earlier top RTL) |
 | hold, top | met | -13.4 ps FF, 97 endpoints | Top routing, first pass |
 | input delay, ADC codes | 362 ps | in the SDC, held by `signoff --early` | CI |
@@ -39,14 +39,14 @@ hold is also at FF.
 | output delay, decimator | 407 ps | in the SDC, held by `signoff --early` | CI |
 | AXI input and output delay | 904 ps | in the SDC, held by `signoff --early` | CI |
 | skew across the hierarchy | 100 ps | 105.2 ps SS, 73.8 ps FF, estimated parasitics | own check on a development copy after the tree |
-| tile clock | | insertion 303 ps SS, 167 ps FF, skew 37 ps | Tile routing, at global route |
+| tile clock | | insertion 268 ps SS, 151 ps FF, skew 36.5 ps SS | Tile routing, final database |
 | SLVT share | at most 25% of cells | tile 1.2%, top 2.3%, row 1.0% | Tile routing at global route; own check on a development copy |
 | static IR drop | 2% top, 1% tile | not measured (the check stopped on the netlist) | Top routing, first pass |
 | facing tile pins | zero offset | 756 of 756 pairs aligned | own check, top placement |
-| utilization, tile | 62% at first placement | 66.3% placed, 69.5% with the tree | Tile routing |
+| utilization, tile | 62% at first placement | 66.3% placed, 69.6% routed | Tile routing |
 | utilization, top | 56% at first placement | 56.5% placed | own check, top placement |
 | tile-to-tile flat timing | met | not measured on routed data | |
-| tile size | about 22,000 cells | 23,223 placed, 24,535 with the tree | Tile routing |
+| tile size | about 22,000 cells | 23,223 placed, 24,564 routed | Tile routing |
 
 ## Running
 
@@ -98,9 +98,12 @@ from the model's bias measurement (`runs/review_changes.rst`).
 ## Open items
 
 - No `signoff run` has judged a matching pair of routed levels. The tile's
-  ECO stage and final database were still running when this state was
-  recorded, and the top's only routing used the RTL before the AXI slave's
-  last change and tile views from the placed tile.
+  final database and GDS exist, but its sign-off run had not finished when
+  this state was recorded, and the top's only routing used the RTL before
+  the AXI slave's last change and tile views from the placed tile.
+- The tile misses setup by 7.4 ps at SS on the final database (the ECO's own
+  timing read +0.9 ps) and hold by 13.1 ps at FF in shift mode, which the ECO
+  stage does not yet time.
 - The top's first routing failed sign-off on hold (-13.4 ps at FF, 97
   endpoints), on the slew of the scan enable net (no buffer tree on
   `scan_en`), on the SRAM capture registers' clock slew (130 ps against 60)
