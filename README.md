@@ -101,6 +101,13 @@ from the model's bias measurement (`runs/review_changes.rst`).
   final database and GDS exist, but its sign-off run had not finished when
   this state was recorded, and the top's only routing used the RTL before
   the AXI slave's last change and tile views from the placed tile.
+- The tile's sign-off run on its final database fails lvs (one M2 wire
+  missing from the GDS), crossings (the position strap has no
+  `[[crossing]]` entry) and routing (about 7,600 rule markers, mostly
+  minimum area, because the ECO stage's extraction drops the wires' patches
+  before the database is written). It passes lock, placement, size,
+  structure, design, equiv, grid and rtl. Its other checks had not reported
+  when this state was recorded.
 - The tile misses setup by 7.4 ps at SS on the final database (the ECO's own
   timing read +0.9 ps) and hold by 13.1 ps at FF in shift mode, which the ECO
   stage does not yet time.
