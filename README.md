@@ -30,8 +30,8 @@ hold is also at FF.
 | throughput | 8 samples per cycle | 8.000 | bench `test=workload` (signoff bench check) |
 | latency, code to sample | at most 44 cycles | 34 | bench `test=workload` |
 | bit-exact output | against the model | all lanes of 12 runs | signoff bench check, both levels |
-| setup, tile | met | -7.4 ps SS on the final database (-10.4 ps before the ECO) | Tile routing (flow reports, own extraction) |
-| hold, tile | met | +6.9 ps FF in func, -13.1 ps FF in shift | Tile routing |
+| setup, tile | met | met in func and shift at every corner (signoff); the flow's own report read -7.4 ps SS | Tile sign-off on the final database |
+| hold, tile | met | met in func; shift -6.5 ps FF, -3.9 ps TT on 4 scan_in paths | Tile sign-off on the final database |
 | setup, top | met | +14.8 ps SS | Top routing, first pass (signoff slack, earlier top RTL) |
 | hold, top | met | -13.4 ps FF, 97 endpoints | Top routing, first pass |
 | input delay, ADC codes | 362 ps | in the SDC, held by `signoff --early` | CI |
@@ -41,7 +41,7 @@ hold is also at FF.
 | skew across the hierarchy | 100 ps | 105.2 ps SS, 73.8 ps FF, estimated parasitics | own check on a development copy after the tree |
 | tile clock | | insertion 268 ps SS, 151 ps FF, skew 36.5 ps SS | Tile routing, final database |
 | SLVT share | at most 25% of cells | tile 1.2%, top 2.3%, row 1.0% | Tile routing at global route; own check on a development copy |
-| static IR drop | 2% top, 1% tile | not measured (the check stopped on the netlist) | Top routing, first pass |
+| static IR drop | 2% top, 1% tile | tile passes its 1% (signoff ir); top not measured (the check stopped on the netlist) | Tile sign-off; Top routing, first pass |
 | facing tile pins | zero offset | 756 of 756 pairs aligned | own check, top placement |
 | utilization, tile | 62% at first placement | 66.3% placed, 69.6% routed | Tile routing |
 | utilization, top | 56% at first placement | 56.5% placed | own check, top placement |
@@ -106,11 +106,13 @@ from the model's bias measurement (`runs/review_changes.rst`).
   `[[crossing]]` entry) and routing (about 7,600 rule markers, mostly
   minimum area, because the ECO stage's extraction drops the wires' patches
   before the database is written). It passes lock, placement, size,
-  structure, design, equiv, grid and rtl. Its other checks had not reported
-  when this state was recorded.
-- The tile misses setup by 7.4 ps at SS on the final database (the ECO's own
-  timing read +0.9 ps) and hold by 13.1 ps at FF in shift mode, which the ECO
-  stage does not yet time.
+  structure, design, equiv, grid, rtl, electrical, parasitics, corners,
+  power, ir, coverage and bench, and misses only shift-mode hold in slack.
+  Its remaining checks had not reported when this state was recorded.
+- The tile misses hold in shift mode by 6.5 ps at FF on four scan_in paths,
+  which the ECO stage does not yet time. The flow's own report on the final
+  database reads 7.4 ps worse setup than signoff and the ECO stage, which
+  the next run must explain.
 - The top's first routing failed sign-off on hold (-13.4 ps at FF, 97
   endpoints), on the slew of the scan enable net (no buffer tree on
   `scan_en`), on the SRAM capture registers' clock slew (130 ps against 60)
