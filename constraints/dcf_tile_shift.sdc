@@ -26,12 +26,14 @@ set_input_delay {*}$outside -min 0 [get_ports {scan_in[*] scan_en test_mode}]
 set_output_delay {*}$outside -max 2000 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
-# functional ports, held by the tester
+# functional ports
+# In shift mode these ports are driven and read by registers of the neighbours and of the top that
+# shift on the same clock, so they keep the hold budgets of mode func.
 set_input_delay {*}$outside -max 2000 [get_ports {ps1_in[*] ps2_in[*] bs_in[*] cf_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {ps1_in[*] ps2_in[*] bs_in[*] cf_in[*]}]
+set_input_delay {*}$outside -min 20 [get_ports {ps1_in[*] ps2_in[*] bs_in[*] cf_in[*]}]
 set_input_delay {*}$outside -max 2000 [get_ports {win_stage2[*] win_stage1[*] win_valid win_swap position[*] rst_n}]
-set_input_delay {*}$outside -min 0 [get_ports {win_stage2[*] win_stage1[*] win_valid win_swap position[*] rst_n}]
+set_input_delay {*}$outside -min 20 [get_ports {win_stage2[*] win_stage1[*] win_valid win_swap position[*] rst_n}]
 set_output_delay {*}$outside -max 2000 [get_ports {ps1_out[*] ps2_out[*] bs_out[*] cf_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {ps1_out[*] ps2_out[*] bs_out[*] cf_out[*]}]
+set_output_delay {*}$outside -min -20 [get_ports {ps1_out[*] ps2_out[*] bs_out[*] cf_out[*]}]
 set_output_delay {*}$outside -max 2000 [get_ports {res_data[*] out_data[*] out_valid}]
-set_output_delay {*}$outside -min 0 [get_ports {res_data[*] out_data[*] out_valid}]
+set_output_delay {*}$outside -min -20 [get_ports {res_data[*] out_data[*] out_valid}]

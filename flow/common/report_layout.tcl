@@ -3,30 +3,38 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(DESIGN_ODB)
 
-# A placed database has no tree yet, so its clock stays ideal.
-set stage [file rootname [file tail $::env(DESIGN_ODB)]]
-if { ![string match 3_* $stage] } {
-  set ::clock_tree_built 1
-}
-read_sdc $::env(REPORT_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 
 # PARASITICS
 # The extracted SPEF is read once for each corner, since one read_spef for several corners left
 # the fast corner's hold a few ps off sign-off's.
 set corners $::env(CORNERS)
-if { [env_var_exists_and_non_empty REPORT_SPEF] } {
-  foreach corner $corners {
-    read_spef -corner $corner $::env(REPORT_SPEF)
+proc annotate { } {
+  if { [env_var_exists_and_non_empty REPORT_SPEF] } {
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $::env(REPORT_SPEF)
+    }
+    return "extracted"
+  } elseif { [grt::have_routes] } {
+    estimate_parasitics -global_routing
+    return "global route"
   }
-  set parasitics "extracted"
-} elseif { [grt::have_routes] } {
-  estimate_parasitics -global_routing
-  set parasitics "global route"
-} else {
   estimate_parasitics -placement
-  set parasitics "placement"
+  return "placement"
 }
+
+# CONSTRAINTS
+# The SDC is read on the annotated tree, so that each port budget hangs on the register nearest the
+# mean arrival, and the parasitics are annotated again afterwards, since the timer keeps the reduced
+# nets that it had when the SDC set the loads. A placed database has no tree yet, so its clock stays
+# ideal.
+set stage [file rootname [file tail $::env(DESIGN_ODB)]]
+annotate
+if { ![string match 3_* $stage] } {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(REPORT_SDC)
+set parasitics [annotate]
 
 set block [ord::get_db_block]
 set output $::env(OUTPUT_DIR)

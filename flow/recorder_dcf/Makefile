@@ -7,7 +7,7 @@ PLACED ?= $(RESULTS)/3_place.odb
 TILE_VIEWS ?= $(PROJECT)/build/dcf_tile/views
 
 FLOW_HOME ?= /opt/orfs/flow
-THREADS := 4
+THREADS := 8
 
 # The platform assigns DONT_USE_CELLS itself, so the list must come from the command line.
 # DFFHQx4 is the only flop with Q, and it has no scan twin.

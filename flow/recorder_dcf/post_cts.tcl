@@ -34,12 +34,16 @@ proc clock_sinks {net {stop_at_gates 0}} {
   return $found
 }
 
-# The nets of a tree below a net, through its buffers but not through clock gates.
+# The nets of a tree below a net, through its buffers but not through clock gates. The tree builder's
+# dummy loads drive no net.
 proc tree_nets {net} {
   set found [list $net]
   foreach iterm [$net getITerms] {
     if {[string match BUF* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
-      lappend found {*}[tree_nets [[[$iterm getInst] findITerm Y] getNet]]
+      set next [[[$iterm getInst] findITerm Y] getNet]
+      if {$next ne "NULL"} {
+        lappend found {*}[tree_nets $next]
+      }
     }
   }
   return $found
