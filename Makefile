@@ -63,7 +63,7 @@ signoff-top:
 # OWN CHECKS
 # Reports go to build/checks. The flat runs read the final netlists and SPEF of both levels.
 CHECKS := flat-timing-slow flat-timing-fast clock-skew-slow clock-skew-fast slvt pin-alignment utilization \
-	four-state scan-shift
+	position-strap four-state scan-shift
 
 checks: $(addprefix check-,$(CHECKS))
 
@@ -81,6 +81,9 @@ check-pin-alignment:
 
 check-utilization:
 	openroad -no_init -exit checks/utilization.tcl
+
+check-position-strap:
+	openroad -no_init -exit checks/position_strap.tcl
 
 check-four-state:
 	checks/four_state.sh

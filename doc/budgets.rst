@@ -104,6 +104,10 @@ those paths have the least margin once the tree is built.
 
 ``position`` is tied off at the top and never changes while the clock runs, so
 its setup paths are false paths in the SDC. Its hold check stays.
+``checks/position_strap.tcl`` is the proof on the top's layout database. It
+finds every ``position`` bit of the eight tiles driven by a tie cell alone,
+with the three bits reading the tile's slot in the row, 0 to 7 from west to
+east.
 
 ``out_data``, ``out_valid`` and ``res_data`` leave from the output registers and
 get 650 ps, which leaves the tile 227 ps and the top more room than a link

@@ -69,6 +69,16 @@ of these copies is kept.
      - a copy of the placed tile with every tenth logic cell removed
      - ``FAIL dcf_tile: utilization 59.8% is more than 2 points from the
        planned 62%``
+   * - position strap (``checks/position_strap.tcl``)
+     - a copy of the placed top with the ``position[0]`` pins of tiles 0
+       and 1 swapped between their tie nets, and a second copy with tile 2's
+       ``position[0]`` on a flop output and tile 5's ``position[1]``
+       disconnected
+     - ``FAIL g_tile[0].u_tile in slot 0 reads position 1`` and the same
+       for tile 1, then ``FAIL g_tile[2].u_tile/position[0] is driven by
+       u_axi_reset_sync.first_stage_n$_DFF_P_ (SDFHx1_ASAP7_75t_R), not by
+       one tie cell`` and ``FAIL g_tile[5].u_tile/position[1] is not
+       connected``
    * - four-state reset run (``checks/four_state.sh``)
      - a copy of the placed top netlist with tile 0's ``rst_n`` tied high
      - an error in each of the 133 cycles watched, ``dec_valid`` unknown
