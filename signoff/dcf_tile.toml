@@ -27,6 +27,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for its scan twin and stitches four chains after global placement"
 
+# CROSSINGS
+[[crossing]]
+scheme = "static"
+from = ["position"]
+reason = "the position strap is tied off at the top and never changes while the clock runs, so its setup paths are false in mode func"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dcf_tile_func.sdc"]
@@ -57,11 +63,19 @@ name = ["win_*", "position*", "rst_n", "scan_in*", "scan_en", "test_mode"]
 modes = ["func"]
 input_ns = [0.020, 0.450]
 
+# In shift mode only the scan ports face the top's pins. The other ports face registers that shift
+# on the same clock and keep their functional hold budgets.
 [[timing.port]]
-name = ["*"]
+name = ["scan_in*", "scan_en", "test_mode", "scan_out*"]
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.020, 2.0]
+output_ns = [-0.020, 2.0]
 
 [[timing.port]]
 name = ["*"]

@@ -4,6 +4,9 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
 source $::env(LAYER_PARASITICS_FILE)
 
+# The nets that a repair changes are estimated from their placement. Estimates from the routed
+# database's guides lost pins of changed nets (RSZ-0074).
+estimate_parasitics -placement
 
 # EXTRACTION
 # wire_rc.tcl has given the vias their resistance, which the extraction rules lack.
@@ -28,8 +31,12 @@ set ::clock_tree_built 1
 read_sdc [file join [file dirname [info script]] flow.sdc]
 read_parasitics $spef
 
+# The whole design is routed again after a repair, so setup is repaired to a margin of 5 ps. Hold
+# keeps the flow's margin.
+set ::env(SETUP_SLACK_MARGIN) 5
+set setup_margin [sta::time_ui_sta $::env(SETUP_SLACK_MARGIN)]
 set hold_margin [sta::time_ui_sta $::env(HOLD_SLACK_MARGIN)]
-proc slack_summary { label } {
+proc timing_summary { label } {
   foreach corner $::env(CORNERS) {
     set scene [sta::find_scene $corner]
     puts [format "eco: %s, %s: setup WNS %.1f ps, TNS %.0f ps; hold WNS %.1f ps, TNS %.0f ps" $label $corner \
@@ -38,31 +45,37 @@ proc slack_summary { label } {
       [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
       [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
   }
+  puts "eco: $label, [sta::max_slew_violation_count] pins over their slew limit,\
+    [sta::max_capacitance_violation_count] over their capacitance limit"
 }
-slack_summary "routed"
+timing_summary "routed"
 
 # REPAIR
-# Only a setup miss, or hold below the flow's margin, starts a repair. Otherwise the routed database
-# goes to the final stage as it is.
+# Only slack below a margin, or a pin over its slew or capacitance limit, starts a repair. Otherwise
+# the routed database goes to the final stage as it is.
 set block [ord::get_db_block]
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
-if { $setup_slack < 0 || $hold_slack < $hold_margin } {
+set overloaded [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+if { $setup_slack < $setup_margin || $hold_slack < $hold_margin || $overloaded > 0 } {
   remove_fillers
 
-  # Nets that the repair leaves keep their SPEF parasitics and their guides. Buffer removal is left
-  # out, because the global router, started from the routed database's guides, could not estimate a
-  # net without its placement buffer (RSZ-0074 on a net of 66 pins).
+  # The repair runs inside an incremental global route, since every cell swap reports its nets to the
+  # router, which crashed without one (signal 11 in addDirtyNet). Buffer removal is left out, because
+  # the router could not estimate a net without its placement buffer (RSZ-0074 on a net of 66 pins).
   global_route -start_incremental
   set_dont_use $::env(DONT_USE_CELLS)
   repair_timing_helper -skip_buffer_removal
+
+  # repair_design is left out. Inside the incremental route it stopped on a net whose guides reach
+  # only one of its two pins (RSZ-0074). The repaired summary below counts the pins over their limits.
   detailed_placement
   check_placement -verbose
   global_route -end_incremental
 
-  # Every signal wire is removed and the design is routed again from its guides. With the old wires
-  # left in, the detailed router reported 196,000 markers a third of the way through its first pass,
-  # against 3,700 at the end of that pass from a clean start.
+  # Every signal wire is removed, and the whole tile is routed again from its guides. With the old
+  # wires left in, the detailed router reported 196,000 markers a third of the way through its first
+  # pass, against 3,700 at the end of that pass from a clean start.
   foreach net [$block getNets] {
     if { [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" } {
       odb::dbWire_destroy [$net getWire]
@@ -77,14 +90,18 @@ if { $setup_slack < 0 || $hold_slack < $hold_margin } {
   check_placement -verbose
   global_connect
 
+  # The database is written ahead of the extraction, which drops the router's patches.
+  write_db $::env(RESULTS_DIR)/5_route.odb
+
   # Timing of the repaired database, on a fresh extraction.
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
   read_parasitics $spef
-  slack_summary "repaired"
+  timing_summary "repaired"
 } else {
+  # The first extraction has dropped the router's patches from this session, so the routed
+  # database goes on as its file.
   puts "eco: nothing to repair"
+  file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
 }
-
-write_db $::env(RESULTS_DIR)/5_route.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
