@@ -121,3 +121,25 @@ signoff's slack on its own extraction.
      - 0 router violations
      - 24,564
      - 3,164 um2 of cells, die 38.016 x 129.6 um
+   * - Tile routing, second pass (global route)
+     - dcf_tile
+     - 12
+     - global route
+     - -1.7
+     - -2
+     - +9.2 ps at FF
+     - none
+     - not run
+     - 24,541
+     - 3,162 um2 of cells, die 38.016 x 129.6 um
+   * - Tile routing, second pass (final, after the ECO stage)
+     - dcf_tile
+     - 12
+     - GDS and views
+     - +8.5
+     - 0
+     - +9.8 ps at FF in both modes
+     - none
+     - 0 router violations
+     - 24,578
+     - 3,165 um2 of cells, die 38.016 x 129.6 um
