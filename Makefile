@@ -63,7 +63,7 @@ signoff-top:
 # OWN CHECKS
 # Reports go to build/checks. The flat runs read the final netlists and SPEF of both levels.
 CHECKS := flat-timing-slow flat-timing-fast clock-skew-slow clock-skew-fast slvt pin-alignment utilization \
-	position-strap four-state scan-shift
+	position-strap four-state scan-shift tile-layout
 
 checks: $(addprefix check-,$(CHECKS))
 
@@ -90,6 +90,9 @@ check-four-state:
 
 check-scan-shift:
 	$(PYTHON) checks/scan_shift.py
+
+check-tile-layout:
+	$(PYTHON) checks/tile_layout.py
 
 # HAND-OFF VIEWS
 # GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC of recorder_dcf, with the tile-pin alignment report.

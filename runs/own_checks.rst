@@ -79,6 +79,13 @@ of these copies is kept.
        u_axi_reset_sync.first_stage_n$_DFF_P_ (SDFHx1_ASAP7_75t_R), not by
        one tie cell`` and ``FAIL g_tile[5].u_tile/position[1] is not
        connected``
+   * - tile layout in the top GDS (``checks/tile_layout.py``)
+     - a copy of the tile GDS with the n-well box of
+       ``TAPCELL_ASAP7_75t_L`` removed, and a copy of the top GDS with the
+       tile at x = 96.768 um removed
+     - ``FAIL 1 difference in dcf_tile`` naming the box on 1/0 of
+       ``TAPCELL_ASAP7_75t_L``, with ``FAIL tile GDS is not the one signed
+       off``, then ``FAIL 7 dcf_tile instances, not 8``
    * - four-state reset run (``checks/four_state.sh``)
      - a copy of the placed top netlist with tile 0's ``rst_n`` tied high
      - an error in each of the 133 cycles watched, ``dec_valid`` unknown
