@@ -28,6 +28,34 @@ lef = "$tile_views/dcf_tile.lef"
 gds = "$tile_views/dcf_tile.gds"
 lib = { slow = "$tile_views/dcf_tile_slow.lib", typical = "$tile_views/dcf_tile_typical.lib", fast = "$tile_views/dcf_tile_fast.lib" }
 
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "the slave ignores address bits 1 and 0, since every register is a 32-bit word"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "no writable field reaches above bit 24 (COEF_WRITE uses bits 24 to 0), so the top seven write data bits are not stored"
+
+# CROSSINGS
+# Each reset enters through its own two-stage synchronizer. In shift mode the chains pass through the
+# synchronizers like any other flops.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.first_stage_n"]
+modes = ["func"]
+reason = "core-domain reset, synchronized to clk by u_core_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["s_axi_aresetn"]
+to = ["u_axi_reset_sync.first_stage_n"]
+modes = ["func"]
+reason = "AXI-domain reset, synchronized by u_axi_reset_sync; the raw reset also forces the slave's READY and VALID outputs low"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/recorder_dcf_func.sdc"]

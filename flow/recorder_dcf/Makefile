@@ -46,6 +46,7 @@ layout: place
 	$(MAKE) -f $(TOP_FLOW)/Makefile cts
 	$(MAKE) -f $(TOP_FLOW)/Makefile route
 	$(MAKE) -f $(TOP_FLOW)/Makefile final
+	$(MAKE) -f $(TOP_FLOW)/Makefile eco
 
 # The PRE_CTS hook builds the port buffers, the tile trunk and the strip's taps, and the tree builder
 # works only below the taps. The POST_CTS hook balances the taps against the tiles, joins the SRAM

@@ -26,8 +26,24 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
-repair_design_helper
-repair_timing_helper
+
+# Sign-off found eight feeder nets 6 to 61 ps over the 320 ps slew limit at SS, which this session's
+# timing did not flag, so the electrical repair works to a 20% margin. In the tile's ECO repair_design
+# once stopped on a net whose guides reach only one of its pins (RSZ-0074), so such a stop is reported
+# and the repair goes on. Buffer removal is left out for the same reason.
+set ::env(SLEW_MARGIN) 20
+if {[catch {repair_design_helper} message]} {
+  utl::warn FLW 983 "ECO: repair_design stopped: $message"
+}
+repair_timing_helper -skip_buffer_removal
+
+# The functional SDC holds scan_en low, so the scan paths get their hold repair from the shift SDC.
+# The functional SDC is read last, since the final stage writes the constraints of this session.
+read_sdc $::env(SHIFT_SDC)
+set_propagated_clock [all_clocks]
+repair_timing_helper -hold -skip_buffer_removal
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
 foreach inst [$block getInsts] {
   if {[dict exists $places [$inst getName]] && [lindex [dict get $places [$inst getName]] 1] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
@@ -40,27 +56,18 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The wires of every net on a new, moved or resized cell are rerouted.
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $places $name] && [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-utl::info FLW 982 "ECO: [dict size $touched] nets to route again."
+# Every signal wire is removed, and the whole top is routed again from its guides. Routing only the
+# 374 nets of the first repair around the old wires reached 220,000 markers at 30% of the first pass,
+# and the router then crashed (signal 11).
 global_route -end_incremental
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+utl::info FLW 982 "ECO: $rerouted nets to route again."
 
 # ROUTING AND FILL
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1
