@@ -5,8 +5,9 @@ Each row is one flow run that decided something. Slack is at the slow corner
 (SS, 0.63 V, 100 C) with 27 ps setup uncertainty and 5% derates, with ideal
 clocks up to placement and the built tree after it. Hold is at FF with 8 ps
 uncertainty. Overflow and DRC are not measured before routing. The tile rows
-come from the flow's own reports on its extraction; the top's routing row is
-signoff's slack on its own extraction.
+come from the flow's own reports on its extraction. The top's first routing
+row is signoff's slack on its own extraction, and the rows of its second pass
+are the flow's report, which signoff confirmed for the final database.
 
 .. list-table::
    :header-rows: 1
@@ -143,3 +144,47 @@ signoff's slack on its own extraction.
      - 0 router violations
      - 24,578
      - 3,165 um2 of cells, die 38.016 x 129.6 um
+   * - Top routing, second pass (global route)
+     - recorder_dcf
+     - 12
+     - global route
+     - -0.3
+     - 0
+     - +8.0 ps at FF
+     - none
+     - not run
+     - 17,213 top cells at placement
+     - 2,724 um2 of top cells with taps at placement, die 361.152 x 255.96 um
+   * - Top routing, second pass (routed, before the ECO)
+     - recorder_dcf
+     - 12
+     - GDS, full signoff run
+     - -8.8
+     - -12
+     - -16.4 ps at FF, 45 endpoints
+     - none
+     - 0 router violations, drc passed
+     - 22,219 top cells
+     - 3,015 um2 of top cells
+   * - Top routing, second pass (after the first ECO round)
+     - recorder_dcf
+     - 12
+     - GDS, full signoff run
+     - +4.9
+     - 0
+     - -0.8 ps at FF, 1 endpoint
+     - none
+     - 0 router violations
+     - 22,303 top cells
+     - 3,030 um2 of top cells
+   * - Top routing, second pass (final, after the second ECO round)
+     - recorder_dcf
+     - 12
+     - GDS, full signoff run
+     - +7.4
+     - 0
+     - +8.6 ps at FF
+     - none
+     - 0 router violations
+     - 22,319 top cells
+     - 3,031 um2 of top cells

@@ -47,6 +47,7 @@ layout: place
 	$(MAKE) -f $(TOP_FLOW)/Makefile route
 	$(MAKE) -f $(TOP_FLOW)/Makefile final
 	$(MAKE) -f $(TOP_FLOW)/Makefile eco
+	$(MAKE) -f $(TOP_FLOW)/Makefile eco
 
 # The PRE_CTS hook builds the port buffers, the tile trunk and the strip's taps, and the tree builder
 # works only below the taps. The POST_CTS hook balances the taps against the tiles, joins the SRAM
@@ -75,6 +76,9 @@ final: $(SEQUENTIAL_VIEWS)
 	$(MAKE) -f $(TOP_FLOW)/Makefile report
 
 # The last violations are repaired on the final database, which is then written and streamed again.
+# layout runs two rounds, because routing the whole top again after the first round's 183 hold
+# buffers moved a few paths by some ps (one hold miss of 0.8 ps and three slew misses at sign-off),
+# which the second round repaired with 15 hold buffers and one slew buffer.
 eco: $(SEQUENTIAL_VIEWS)
 	$(ORFS) run RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	$(ORFS) do-6_report do-gds
