@@ -64,7 +64,9 @@ Findings
      - The strip tree and the ``s_axi_aclk`` tree are matched to the trunk
        plus the tile's insertion delay, at SS and FF.
      - Flat skew script over every register and SRAM clock pin at SS and FF.
-       Flat hold of the feeder-to-tile paths.
+       Flat hold of the feeder-to-tile paths. Own checks on the final
+       databases: 86.2 ps SS and 60.7 ps FF over the row, top-to-tile hold
+       +62.3 ps at FF.
    * - R4. Block pole power too coarse for the pole it must follow
      - Near ``a`` = 1 one step of ``A8`` spans four codes of ``a``. Code 16382
        gives ``a^8`` x 512 = 511.5, which rounds to 512 and overflows Q1.9, and
@@ -115,7 +117,8 @@ Findings
      - ``clk`` enters through the logic channel nearest the middle of the SRAM
        group, with its port buffer there.
      - Flow run. Top floorplan picture and the port buffer's position in the
-       placed database.
+       placed database. Top routing, second pass: the buffer stands at
+       (186.516, 1.080) um in the channel between residual SRAMs 2 and 3.
    * - R9. One channel can't serve four SRAM pin edges
      - Each residual SRAM has all 267 signal pins on one 84 um edge, so one
        channel can face at most two macros. That channel holds some 534
@@ -126,7 +129,8 @@ Findings
        for its registers and hold buffers, and the hold buffers are counted in
        the top's cell estimate.
      - Flow run. Top placement channel widths and the hold-buffer count after
-       repair.
+       repair. Top routing, second pass: channels 12.224, 12.224 and 8.920 um,
+       3,969 hold buffers, 545, 546 and 91 of them in the three channels.
    * - S1. Block-form terms wrap while the cascade stays in range
      - ``a`` = 15363 and ``A8`` = 306 (the calculator's result for
        ``FIT_POLE`` = 0x3C00), ``b[i]`` = +2 and -2 alternately on 12 taps, and
