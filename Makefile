@@ -6,7 +6,8 @@ JOBS ?= 8
 TILE_RESULTS := build/dcf_tile/results/asap7/dcf_tile/base
 TOP_RESULTS := build/recorder_dcf/results/asap7/recorder_dcf/base
 
-.PHONY: test model function tile-ci top-synth early tile-place tile-views top-place layout signoff signoff-tile \
+.PHONY: test model function tile-ci top-synth early tile-place tile-views top-place layout layout-tile layout-top \
+	top-after-tile signoff signoff-tile \
 	signoff-top checks handoff clean
 
 # CI
@@ -47,25 +48,48 @@ early:
 # Rebuilds both levels from synthesis to GDS, runs the command on each level and the project's own checks,
 # and gathers the hand-off views. It takes hours and runs outside CI. Every step after the layout runs even
 # when one before it fails, and the target fails at the end if any did.
-signoff: layout
-	$(MAKE) -k signoff-tile signoff-top checks handoff
+# The tile's sign-off runs beside the top's layout, and the own checks beside the top's sign-off. Each step
+# writes its start and end to build/stage_times.log.
+STAMP = echo "$$(date -u '+%Y-%m-%d %H:%M:%S') $(1) $@" >> build/stage_times.log
+
+signoff:
+	mkdir -p build
+	$(MAKE) layout-tile
+	$(MAKE) -k -j2 signoff-tile top-after-tile
+
+top-after-tile:
+	$(MAKE) layout-top
+	$(MAKE) -k -j2 signoff-top checks
+	$(MAKE) handoff
 
 layout:
-	$(MAKE) -C flow/dcf_tile layout
-	$(MAKE) -C flow/recorder_dcf layout
+	$(MAKE) layout-tile
+	$(MAKE) layout-top
+
+layout-tile:
+	@$(call STAMP,start)
+	$(MAKE) -C flow/dcf_tile layout; status=$$?; $(call STAMP,end); exit $$status
+
+layout-top:
+	@$(call STAMP,start)
+	$(MAKE) -C flow/recorder_dcf layout; status=$$?; $(call STAMP,end); exit $$status
 
 signoff-tile:
-	$(SIGNOFF) run signoff/dcf_tile.toml -j $(JOBS) --out build/signoff/dcf_tile
+	@$(call STAMP,start)
+	$(SIGNOFF) run signoff/dcf_tile.toml -j $(JOBS) --out build/signoff/dcf_tile; status=$$?; $(call STAMP,end); exit $$status
 
 signoff-top:
-	$(SIGNOFF) run signoff/recorder_dcf.toml -j $(JOBS) --out build/signoff/recorder_dcf
+	@$(call STAMP,start)
+	$(SIGNOFF) run signoff/recorder_dcf.toml -j $(JOBS) --out build/signoff/recorder_dcf; status=$$?; $(call STAMP,end); exit $$status
 
 # OWN CHECKS
 # Reports go to build/checks. The flat runs read the final netlists and SPEF of both levels.
 CHECKS := flat-timing-slow flat-timing-fast clock-skew-slow clock-skew-fast slvt pin-alignment utilization \
 	position-strap four-state scan-shift tile-layout
 
-checks: $(addprefix check-,$(CHECKS))
+checks:
+	@$(call STAMP,start)
+	$(MAKE) -k $(addprefix check-,$(CHECKS)); status=$$?; $(call STAMP,end); exit $$status
 
 check-flat-timing-slow check-flat-timing-fast: check-flat-timing-%:
 	CORNER=$* sta -no_init -threads 2 -exit checks/flat_timing.tcl

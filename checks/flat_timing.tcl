@@ -29,8 +29,8 @@ if {$worst_setup < 0} {
 if {$worst_hold < 0} {
   fail "row: hold misses by [ps [expr {-$worst_hold}]] ps"
 }
-report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 >> $paths_file
-report_checks -path_delay min -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 >> $paths_file
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1 >> $paths_file
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1 >> $paths_file
 
 # TILE TO TILE
 # Each link between neighbours is timed on its own, from the driving tile's output pins. A link with no
@@ -107,5 +107,47 @@ foreach {edge patterns} {
   report [format "%s: worst setup slack %s ps, worst hold slack %s ps" $edge [ps [lindex $setup 0]] [ps [lindex $hold 0]]]
 }
 
+# WORST PATHS BY LEVEL
+# A path whose start and end lie in one tile belongs to the tile, one with both in the top to the top, and the
+# row's list takes every path. Ten of each are listed.
+proc place_of {pin} {
+  if {[regexp {^g_tile\\?\[([0-7])\\?\]\.u_tile/} $pin -> k]} {
+    return "tile $k"
+  }
+  return top
+}
+
+foreach delay {max min} {
+  set ends [find_timing_paths -path_delay $delay -group_path_count 5000 -endpoint_path_count 1 -sort_by_slack]
+  if {[llength $ends] == 0} {
+    fail "no timed $delay paths"
+    continue
+  }
+  foreach level {tile top row} {
+    report ""
+    report [format "ten worst %s paths, %s" [expr {$delay eq "max" ? "setup" : "hold"}] $level]
+    report [format "%10s  %-8s %-8s %s" "slack (ps)" start end "startpoint -> endpoint"]
+    set listed 0
+    foreach end $ends {
+      set start [get_full_name [get_property $end startpoint]]
+      set finish [get_full_name [get_property $end endpoint]]
+      set from [place_of $start]
+      set to [place_of $finish]
+      set wanted [switch $level {
+        tile { expr {$from eq $to && $from ne "top"} }
+        top { expr {$from eq "top" && $to eq "top"} }
+        row { expr 1 }
+      }]
+      if {!$wanted} continue
+      report [format "%10s  %-8s %-8s %s -> %s" [ps [get_property $end slack]] $from $to $start $finish]
+      if {[incr listed] == 10} break
+    }
+    if {$listed == 0} {
+      fail "no $delay path of the $level among the [llength $ends] worst endpoints"
+    }
+  }
+}
+
+report ""
 report "paths $paths_file"
 finish

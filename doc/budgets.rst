@@ -193,9 +193,50 @@ lie on the top's tile grid of 1.728 um in x and 8.64 um in y (the top
 floorplan note, section Grids), which also keeps the die height a multiple of
 the 0.27 um row and the 0.192 um pin grid. The link pins fill bands that are
 fractions of the height, so we kept the width of 22 x 1.728 = 38.016 um and
-took the height from the area, 15 x 8.64 = 129.6 um. With margins of 0.972 um
-at the sides and 1.08 um at the top and bottom, the core is
-36.072 x 127.440 um (4,597 um2). The placement at this size measured 62.1%.
+took the height from the area, 15 x 8.64 = 129.6 um, a core of
+36.072 x 127.440 um (4,597 um2) with margins of 0.972 um at the sides and
+1.08 um at the top and bottom. The placement at this size measured 62.1%.
+
+The design review's RTL changes then grew the tile to 23,223 placed cells and
+taps of 3,049 um2, which placed at 66.3% in that core. The frozen design
+needs 3,049 / 0.62 = 4,918 um2 of core. On the grid that leaves these outlines.
+
+.. list-table:: Tile outlines for the frozen design
+   :header-rows: 1
+
+   * - die (um)
+     - core (um2)
+     - utilization
+     - die area (um2)
+     - aspect
+   * - 38.016 x 129.6 (22 x 1.728, 15 x 8.64)
+     - 4,597
+     - 66.3%
+     - 4,927
+     - 1:3.4
+   * - 39.744 x 129.6 (23 x 1.728, 15 x 8.64)
+     - 4,817
+     - 63.3%
+     - 5,151
+     - 1:3.3
+   * - 41.472 x 129.6 (24 x 1.728, 15 x 8.64)
+     - 5,037
+     - 60.5%
+     - 5,375
+     - 1:3.1
+   * - 38.016 x 138.24 (22 x 1.728, 16 x 8.64)
+     - 4,909
+     - 62.1%
+     - 5,255
+     - 1:3.6
+
+The outline's area is capped at 5,360 um2, which rules out 24 x 1.728 um, and
+one step wider misses 62% by 1.3 points. We took one step in height, 38.016 x
+138.24 um with a core of 36.072 x 136.080 um (504 rows). The tile pitch, the
+channels and every x position in the top stay as they were, and the link pins
+keep their height fractions on the taller edges. The 32 extra rows add about
+80 taps (3 um2). Figures measured on the placed tile are in the run record
+"Closure run" and in the top floorplan note.
 
 The synthesis maps for delay, which costs about a quarter more area than the
 default mapping and is what makes the hop multiplies fit. The core must be sized

@@ -10,7 +10,7 @@ and register file toward the east end next to the AXI pins. A band of rows
 above the row holds the ``dec_*`` port buffers. Signals route on M1 to M7, and
 M8 and M9 carry only the supply mesh and the bumps.
 
-All figures below are for the tile outline of 38.016 x 129.6 um that the
+All figures below are for the tile outline of 38.016 x 138.24 um that the
 tile flow writes into its abstract. The flow reads the tile's size from its LEF
 and places the row by script, but the die in ``flow/recorder_dcf/config.mk`` is
 fixed, so a new tile outline means new die figures in both places.
@@ -25,7 +25,7 @@ the least common multiple of the site width (0.054 um) and the M3, M5 and M7
 pitches (0.036, 0.048 and 0.064 um). The tile's link pins lie on its own M4
 and M6 tracks, so a facing pin pair of two neighbours is on the same top track
 with zero offset, and the link is one straight wire. The tile outline is a
-multiple of both grids (22 x 1.728 and 14 x 8.64 um).
+multiple of both grids (22 x 1.728 and 16 x 8.64 um).
 
 Die and core
 ------------
@@ -40,9 +40,9 @@ margin of 1.08 um (four rows) surrounds the core.
 The height follows from the strip and the utilization. The residual SRAMs are
 84 um tall and stand on the south edge. The row sits on the 8.64 um grid, and
 the north band is 4.32 um (16 rows). The row's y moves in steps of 8.64 um, and
-we took the step whose starting utilization is nearest 56% (one step lower
-gives 57.4%). That leaves a feeder band of 35.9 um between the SRAM tops and the
-row. That band carries the 192 bits of code history across
+we took the step whose starting utilization is nearest 56% (55.7% as
+estimated below; one step lower gives 57.7%). That leaves a feeder band of
+44.5 um between the SRAM tops and the row. That band carries the 192 bits of code history across
 the die to the windows of all eight tiles, the 128-bit residual bus down to
 the SRAM channels and the clock trunk, and it has room for hold buffers after
 the tree.
@@ -54,19 +54,19 @@ the tree.
      - value
      - derivation
    * - die
-     - 361.152 x 255.960 um
+     - 361.152 x 273.240 um
      - core plus 1.08 um on each side
    * - core
-     - 358.992 x 253.800 um
-     - 9.288 + 340.416 + 9.288 um by 84.024 + 35.856 + 129.6 + 4.32 um
+     - 358.992 x 271.080 um
+     - 9.288 + 340.416 + 9.288 um by 84.024 + 44.496 + 138.24 + 4.32 um
    * - tile row
-     - y = 120.96 um, x = 10.368 um, pitch 43.2 um
-     - 14 x 8.64 and 6 x 1.728 um
+     - y = 129.6 um, x = 10.368 um, pitch 43.2 um
+     - 15 x 8.64 and 6 x 1.728 um
    * - tile channels
      - 7 x 5.184 um
      - see below
    * - feeder band
-     - 35.856 um
+     - 44.496 um
      - from the SRAM tops at 85.104 um to the row
    * - north band
      - 4.32 um
@@ -75,10 +75,13 @@ the tree.
      - 56% at the first placement
      - (tiles + SRAMs + top cells) / (core - 7 channels)
 
-Utilization counts the tile outlines (39,415 um2),
+Utilization counts the tile outlines (42,042 um2),
 SRAM outlines (6,671 um2) and the top's standard cells with taps (about
 2,700 um2 after scan replacement) over the core area less the seven channels
-(4,703 um2).
+(5,016 um2), which gives 51,413 / 92,299 = 55.7%. The die of 98,681 um2 is
+within the outline's cap of 99,800 um2. The tile outline was 38.016 x 129.6 um
+until the design review's RTL changes grew the tile to 66.3% of that core; the
+tile core size section of the budgets note derives the present one.
 
 Tile channels
 -------------

@@ -31,9 +31,10 @@ set ::clock_tree_built 1
 read_sdc [file join [file dirname [info script]] flow.sdc]
 read_parasitics $spef
 
-# The whole design is routed again after a repair, so setup is repaired to a margin of 5 ps. Hold
-# keeps the flow's margin.
-set ::env(SETUP_SLACK_MARGIN) 5
+# The whole design is routed again after a repair, which moved the worst setup path by up to 4 ps, so
+# setup is repaired to a margin of 10 ps, above the 8.4 ps that the tile signed off with on its first
+# outline. Hold keeps the flow's margin.
+set ::env(SETUP_SLACK_MARGIN) 10
 set setup_margin [sta::time_ui_sta $::env(SETUP_SLACK_MARGIN)]
 set hold_margin [sta::time_ui_sta $::env(HOLD_SLACK_MARGIN)]
 proc timing_summary { label } {

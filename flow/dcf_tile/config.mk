@@ -25,8 +25,8 @@ export SYNTH_ARGS = -noabc
 export ABC_AREA = 1
 
 # FLOORPLAN
-export DIE_AREA = 0 0 38.016 129.600
-export CORE_AREA = 0.972 1.080 37.044 128.520
+export DIE_AREA = 0 0 38.016 138.240
+export CORE_AREA = 0.972 1.080 37.044 137.160
 export MAX_ROUTING_LAYER = M6
 export PDN_TCL = $(TILE_FLOW)/pdn.tcl
 export POST_FLOORPLAN_TCL = $(COMMON)/scan_replace.tcl

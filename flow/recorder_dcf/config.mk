@@ -43,8 +43,8 @@ export SYNTH_ARGS = -noabc
 
 # FLOORPLAN
 # Derived in the top floorplan note, section Die and core, from the tile row, the SRAM strip and the north band.
-export DIE_AREA = 0 0 361.152 255.96
-export CORE_AREA = 1.08 1.08 360.072 254.88
+export DIE_AREA = 0 0 361.152 273.24
+export CORE_AREA = 1.08 1.08 360.072 272.16
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macro_place.tcl
 export TAPCELL_TCL = $(TOP_FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
