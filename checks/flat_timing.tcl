@@ -139,7 +139,7 @@ foreach delay {max min} {
         row { expr 1 }
       }]
       if {!$wanted} continue
-      report [format "%10s  %-8s %-8s %s -> %s" [ps [get_property $end slack]] $from $to $start $finish]
+      report [format "%10.1f  %-8s %-8s %s -> %s" [get_property $end slack] $from $to $start $finish]
       if {[incr listed] == 10} break
     }
     if {$listed == 0} {
