@@ -35,6 +35,61 @@ The survivors of the second run and why no test reaches them:
   the hop keeps. Tile 0 bypasses the product.
 
 The equivalence proof takes ``position`` as a free input, so it cannot use the
-strap, and it is given about a minute a mutant. The tile's mutant item is
-therefore listed as pending with a reason that starts with ``tool:``. These
-verdicts rest on reasoning about the RTL; no proof of our own stands in.
+strap, and it is given about a minute a mutant.
+
+Runs on the second tile outline
+-------------------------------
+
+``signoff run ... --only lock,design,bench,coverage,mutants -j 2`` on the frozen
+RTL and bench, both levels, with nothing else running beside them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all
+     - control
+     - bench
+     - mutants
+     - whole run
+   * - dcf_tile
+     - 26 of 30 (bar 85%)
+     - 15 of 20 (bar 70%)
+     - 138 s
+     - 249 s
+     - 4 min 11 s
+   * - recorder_dcf
+     - 29 of 30
+     - 19 of 20
+     - 121 s
+     - 633 s
+     - 10 min 34 s
+
+The tile's item passes at its bar, so its pending row was removed. The proof of
+the hop's ``product_sum`` bit 7 (mutant 18) finished and showed it equivalent,
+so it was redrawn, and the score of 25 seen once before was not reproduced.
+
+The surviving mutants are tile 2, 11, 17 and 30 (control 90, 104, 105, 106 and
+107) and top 31 and control 90. We looked for a test at the ports for each,
+with a copy of the bench outside the repository run against the command's own
+mutant builds:
+
+- A check that a gated stage's clock never pulses would have to name a net
+  inside the design. The command's bench item rejects any reference into the
+  design under test, so the bench can't hold it.
+- The delay-line and block-update gates change only registers that no output
+  reads while the strap is fixed. At the top, where the strap is tied, the same
+  kind of mutant (top 17, a stage enable in tile 4) was proved equivalent.
+- A reset after a non-default coefficient set (the existing runs
+  ``swap_core_reset`` and ``core_reset_traffic``) leaves tile 2 unseen, because
+  the first swap reloads the digit before the W2 loop's state leaves zero.
+- Top 31 (tile 0's ``ps1_out`` reset value) changed ``dec_data`` only with a
+  reset of one clock edge, and top control 90 (the slave's ``core_abort``
+  update) only with resets of one to three edges, swept over 15 phases. With
+  resets of 4, 6 and 10 edges both matched the unmutated design, as did all
+  nine tile survivors with resets of 1, 2 and 4 edges.
+
+The specification requires every reset to last at least four cycles, so a test
+with a shorter reset would check behaviour that is not specified, and none was
+added. No bench run uses a reset of exactly four cycles (the runs use 10 and
+80); such a test kills none of these mutants and is not in the bench.
