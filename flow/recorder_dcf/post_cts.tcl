@@ -264,8 +264,11 @@ for {set round 1} {$round <= 5} {incr round} {
 # Each SRAM clock pin gets a buffer of its own beside it on the register tree of its column. The
 # macro's inputs need 50 ps of hold in its typical-only view, so the buffer hangs on the tree net
 # whose arrival puts the macro's clock the lead below ahead of the registers that drive its inputs, at
-# the fast corner. The read path has over 500 ps to spare, which the lead comes out of.
-set sram_lead 30.0
+# the fast corner. The lead is taken from the mean of those registers, while the earliest of them sit
+# behind a clock gate some 20 ps sooner, and the macro's branch parts from theirs at the trunk's root,
+# so the derates apply to nearly the whole tree. A lead of 30 ps left 516 macro inputs short of hold
+# before repair. At 65 ps the paths into the macros keep about 290 ps of setup at the slow corner.
+set sram_lead 65.0
 set sram_buffer_delay 28.0
 
 # The registers behind a pin, through inverters and buffers.
@@ -352,6 +355,10 @@ foreach inst [$block getInsts] {
       [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
   }
 }
+
+# SCAN CHAIN ORDER
+# The top's chains are stitched again from the clock arrivals of the finished tree, before any repair.
+source [file join [file dirname [info script]] scan_order.tcl]
 
 # SCAN ENABLE AND TEST MODE
 # Both SDCs hold scan_en and test_mode constant, so no repair buffers these two nets, which reach
