@@ -119,17 +119,31 @@ check-tile-layout:
 	$(PYTHON) checks/tile_layout.py
 
 # HAND-OFF VIEWS
-# GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC of recorder_dcf, with the tile-pin alignment report.
-HANDOFF := build/handoff
+# recorder_dcf's GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC, the tile views that a flat timing run of
+# the row needs, and the tile-pin alignment report. Each view is then read back once. WORK and TILE_VIEWS
+# name another build of the top and of the tile. The kit has one set of extraction rules, so the slow and
+# the fast SPEF are one extraction.
+HANDOFF ?= build/handoff
+WORK ?= build/recorder_dcf
+TILE_VIEWS ?= build/dcf_tile/views
+HANDOFF_TOP = $(WORK)/results/asap7/recorder_dcf/base
+HANDOFF_TILE = $(dir $(TILE_VIEWS))results/asap7/dcf_tile/base
 
 handoff:
+	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	$(MAKE) -C flow/recorder_dcf views VIEWS_DIR=$(abspath $(HANDOFF))
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/recorder_dcf.gds
-	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/recorder_dcf.v
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/recorder_dcf.spef
-	cp constraints/recorder_dcf_func.sdc constraints/recorder_dcf_shift.sdc $(HANDOFF)
-	REPORT=$(HANDOFF)/recorder_dcf_pin_alignment.rpt openroad -no_init -exit checks/pin_alignment.tcl
+	$(MAKE) -C flow/recorder_dcf views VIEWS_DIR=$(abspath $(HANDOFF)) WORK=$(abspath $(WORK)) \
+		TILE_VIEWS=$(abspath $(TILE_VIEWS))
+	cp $(HANDOFF_TOP)/6_final.gds $(HANDOFF)/recorder_dcf.gds
+	cp $(HANDOFF_TOP)/6_final.v $(HANDOFF)/recorder_dcf.v
+	cp $(HANDOFF_TOP)/6_final.spef $(HANDOFF)/recorder_dcf_slow.spef
+	cp $(HANDOFF_TOP)/6_final.spef $(HANDOFF)/recorder_dcf_fast.spef
+	cp $(HANDOFF_TILE)/6_final.v $(HANDOFF)/dcf_tile.v
+	cp $(HANDOFF_TILE)/6_final.spef $(HANDOFF)/dcf_tile.spef
+	cp $(TILE_VIEWS)/dcf_tile.lef $(TILE_VIEWS)/dcf_tile_slow.lib $(TILE_VIEWS)/dcf_tile_fast.lib $(HANDOFF)
+	TOP_RESULTS=$(abspath $(HANDOFF_TOP)) REPORT=$(abspath $(HANDOFF))/recorder_dcf_pin_alignment.rpt \
+		openroad -no_init -exit checks/pin_alignment.tcl
+	$(PYTHON) checks/handoff_readback.py $(HANDOFF)
 
 clean:
 	rm -rf build/*

@@ -107,13 +107,12 @@ def compare(tile_layout, tile_cell, top_layout, top_cell):
     diff.on_cell_in_b_only.add(lambda cell: differences.append(f"cell {cell.name} only in the top GDS"))
     diff.on_dbu_differs.add(lambda unit_a, unit_b: differences.append(f"database unit {unit_a} against {unit_b} um"))
 
-    # The top GDS holds the shapes of every kit or via cell that it shares with the tile twice, once read from the
-    # kit's GDS and once from the tile GDS, so duplicates are ignored. Layers that only the top uses are compared as
-    # empty in the tile. The diff's own verdict is false whenever such a layer exists, so only differences count.
-    flags = db.LayoutDiff.Verbose | db.LayoutDiff.IgnoreDuplicates | db.LayoutDiff.DontSummarizeMissingLayers
+    # Layers that only the top uses are compared as empty in the tile. The diff's own verdict is false whenever such
+    # a layer exists, so only differences count. A cell whose shapes the merge stored twice differs.
+    flags = db.LayoutDiff.Verbose | db.LayoutDiff.DontSummarizeMissingLayers
     diff.compare(tile_cell, top_cell, flags)
 
-    # Duplicates are ignored above, so an instance placed twice is caught by the counts
+    # An instance placed twice is caught by the counts
     for index in [tile_cell.cell_index()] + list(tile_cell.called_cells()):
         name = tile_layout.cell(index).name
         other = top_layout.cell(name)
