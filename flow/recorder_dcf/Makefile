@@ -18,7 +18,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_FLOW)/c
 
 include $(COMMON)/liberty.mk
 
-.PHONY: views views-slow views-fast synth place layout cts grt detail route final eco report check check-func check-shift check-floorplan clean
+.PHONY: views views-slow views-fast synth place layout cts grt detail route final stream eco report check check-func check-shift check-floorplan clean
 
 # Synthesis maps without SLVT, so that only the repairs, which swap cells on failing paths, use it.
 # The first placement without SLVT missed by 48 ps on the calculator's partial products.
@@ -47,7 +47,6 @@ layout: place
 	$(MAKE) -f $(TOP_FLOW)/Makefile route
 	$(MAKE) -f $(TOP_FLOW)/Makefile final
 	$(MAKE) -f $(TOP_FLOW)/Makefile eco
-	$(MAKE) -f $(TOP_FLOW)/Makefile eco
 
 # The PRE_CTS hook builds the port buffers, the tile trunk and the strip's taps, and the tree builder
 # works only below the taps. The POST_CTS hook balances the taps against the tiles, joins the SRAM
@@ -72,16 +71,24 @@ route: grt
 final: $(SEQUENTIAL_VIEWS)
 	cmp $(WORK)/reports/asap7/recorder_dcf/base/power_sources.toml $(PROJECT)/signoff/recorder_dcf_bumps.toml
 	$(ORFS) do-finish
-	$(ORFS) do-gds
+	$(MAKE) -f $(TOP_FLOW)/Makefile stream
 	$(MAKE) -f $(TOP_FLOW)/Makefile report
 
+# The stream step reads the kit GDS and then the tile GDS, which holds the kit cells and vias that the tile
+# uses once more, so each such cell would carry its shapes twice. The merge script leaves the tile's content
+# in each of them once and stops on a cell that the top and the tile draw differently.
+stream:
+	$(ORFS) do-gds
+	python3 $(TOP_FLOW)/merge_tile_gds.py $(RESULTS)/6_final.gds $(TILE_VIEWS)/dcf_tile.gds
+
 # The last violations are repaired on the final database, which is then written and streamed again.
-# layout runs two rounds, because routing the whole top again after the first round's 183 hold
-# buffers moved a few paths by some ps (one hold miss of 0.8 ps and three slew misses at sign-off),
-# which the second round repaired with 15 hold buffers and one slew buffer.
+# Only the nets that the repair changed are routed again, and every other wire stays, so one round
+# is enough. The repair times the routed nets from the SPEF of the final stage, which must be newer
+# than the final database.
 eco: $(SEQUENTIAL_VIEWS)
 	$(ORFS) run RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=6_eco
-	$(ORFS) do-6_report do-gds
+	$(ORFS) do-6_report
+	$(MAKE) -f $(TOP_FLOW)/Makefile stream
 	$(MAKE) -f $(TOP_FLOW)/Makefile report
 
 report: $(SEQUENTIAL_VIEWS)
@@ -104,13 +111,21 @@ check-floorplan: $(SEQUENTIAL_VIEWS)
 		DESIGN_ODB=$(PLACED)
 
 # Hand-off views of the block from its final database, each Liberty in a session with its corner alone.
+# The hand-off SDC of each mode and corner is written from the routed tree, with every port delay as a number.
 VIEWS_DIR ?= $(WORK)/views
+HANDOFF_SDC := $(foreach mode,func shift,$(foreach corner,slow fast,sdc-$(mode)-$(corner)))
+.PHONY: $(HANDOFF_SDC)
 
-views: views-slow views-fast
+views: views-slow views-fast $(HANDOFF_SDC)
 
 views-slow views-fast: views-%: $(SEQUENTIAL_VIEWS)
 	$(ORFS) NUM_CORES=2 run RUN_SCRIPT=$(PROJECT)/flow/dcf_tile/write_views.tcl RUN_LOG_NAME_STEM=views_$* \
 		CORNERS=$* DESIGN_ODB=$(RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS_DIR) WRITE_LEF=$(if $(filter slow,$*),1,0)
+
+$(HANDOFF_SDC): sdc-%: $(SEQUENTIAL_VIEWS)
+	$(ORFS) NUM_CORES=2 run RUN_SCRIPT=$(TOP_FLOW)/write_sdc.tcl RUN_LOG_NAME_STEM=sdc_$* \
+		MODE=$(word 1,$(subst -, ,$*)) CORNERS=$(word 2,$(subst -, ,$*)) DESIGN_ODB=$(RESULTS)/6_final.odb \
+		MODE_SDC=$(PROJECT)/constraints/recorder_dcf_$(word 1,$(subst -, ,$*)).sdc VIEWS_DIR=$(VIEWS_DIR)
 
 clean:
 	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/reports $(WORK)/objects $(WORK)/liberty $(WORK)/recorder_dcf_placed.png \

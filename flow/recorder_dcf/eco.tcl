@@ -1,29 +1,101 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set block [ord::get_db_block]
+set ::clock_tree_built 1
 
 # PARASITICS
-# The routed wires are extracted and read for each corner, so that the repairs see the slack that
-# sign-off sees to within a few ps.
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
-set_propagated_clock [all_clocks]
-set spef $::env(RESULTS_DIR)/6_eco.spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
+# Nets that the repair creates or changes get placement estimates. Without a source of estimates, the
+# first version of this stage sized its slew buffers as if their new nets had no wire (EST-0027), and
+# three pins stayed over the slew limit after routing.
+estimate_parasitics -placement
+
+# The routed wires are not extracted in this session. Extraction reorders every wire in memory, and the
+# detailed router then sees broken wires on nets that it must keep. The final stage extracted this
+# database in a session of its own, so its SPEF is read instead.
+set spef $::env(RESULTS_DIR)/6_final.spef
+if {![file exists $spef] || [file mtime $spef] < [file mtime $::env(RESULTS_DIR)/6_final.odb]} {
+  utl::error FLW 984 "ECO: $spef is missing or older than 6_final.odb."
 }
-utl::info FLW 981 [format "Before the ECO: setup %.1f ps at slow, hold %.1f ps at fast." \
-  [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
+
+# Each mode is reported at every corner. The SPEF is read after the SDC, because the timer keeps the
+# reduced nets that it had when the SDC set the loads. The functional SDC is read last.
+proc timing_summary {label spef} {
+  foreach mode {shift func} {
+    read_sdc $::env([string toupper $mode]_SDC)
+    set_propagated_clock [all_clocks]
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $spef
+    }
+    foreach corner $::env(CORNERS) {
+      utl::info FLW 981 [format "ECO %s, %s at %s: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" \
+        $label $mode $corner [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+        [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+    }
+    utl::info FLW 985 [format "ECO %s, %s: %d setup and %d hold endpoints failing, %d pins over their slew limit" \
+      $label $mode [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] [sta::max_slew_violation_count]]
+  }
+}
+timing_summary "before" $spef
+
+# CELLS AND NETS BEFORE THE REPAIR
+# An instance counts as changed when it is new, moved, or given a master whose pins or obstructions
+# differ. A threshold voltage swap keeps the layout of the cell, so its wires stay.
+proc layer_name {box} {
+  set layer [$box getTechLayer]
+  return [expr {$layer eq "NULL" ? "via" : [$layer getName]}]
+}
+
+proc footprint {master} {
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [layer_name $box] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    lappend shapes [list OBS [layer_name $box] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return [lsort $shapes]
+}
+
+proc cell_state {inst} {
+  upvar #0 footprints footprints
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {![dict exists $footprints $name]} {
+    dict set footprints $name [footprint $master]
+  }
+  return [list [dict get $footprints $name] [$inst getLocation] [$inst getOrient]]
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set footprints [dict create]
+set cells_before [dict create]
+set status_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [cell_state $inst]
+  dict set status_before [$inst getName] [$inst getPlacementStatus]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
 
 # REPAIR
-# Only the new and resized cells may move, so every other cell is locked around the legalization.
-set places [dict create]
-foreach inst [$block getInsts] {
-  dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
-}
 remove_fillers
 global_route -start_incremental
 
@@ -35,6 +107,9 @@ set ::env(SLEW_MARGIN) 20
 if {[catch {repair_design_helper} message]} {
   utl::warn FLW 983 "ECO: repair_design stopped: $message"
 }
+
+# A full reroute after the repair moved paths by a few ps, so setup is repaired to a margin of 10 ps.
+set ::env(SETUP_SLACK_MARGIN) 10
 repair_timing_helper -skip_buffer_removal
 
 # The functional SDC holds scan_en low, so the scan paths get their hold repair from the shift SDC.
@@ -44,36 +119,88 @@ set_propagated_clock [all_clocks]
 repair_timing_helper -hold -skip_buffer_removal
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
+
+# LEGALIZATION
+# Only new cells and cells with a new footprint may move. Every other cell is locked under its wires.
 foreach inst [$block getInsts] {
-  if {[dict exists $places [$inst getName]] && [lindex [dict get $places [$inst getName]] 1] eq [[$inst getMaster] getName]} {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [lindex [cell_state $inst] 0]} {
     $inst setPlacementStatus LOCKED
   }
 }
 detailed_placement
 foreach inst [$block getInsts] {
-  if {[dict exists $places [$inst getName]]} {
-    $inst setPlacementStatus [lindex [dict get $places [$inst getName]] 2]
+  set name [$inst getName]
+  if {[dict exists $status_before $name]} {
+    $inst setPlacementStatus [dict get $status_before $name]
   }
 }
-
-# Every signal wire is removed, and the whole top is routed again from its guides. Routing only the
-# 374 nets of the first repair around the old wires reached 220,000 markers at 30% of the first pass,
-# and the router then crashed (signal 11).
+check_placement -verbose
 global_route -end_incremental
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
+
+# CHANGED NETS
+# A changed net loses its wire and is routed again from its new guides. Every other net keeps its
+# wire, which the detailed router leaves alone in its first passes.
+set changed_cells [dict create]
+set new_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    incr new_cells
+    dict set changed_cells $name 1
+  } elseif {[dict get $cells_before $name] ne [cell_state $inst]} {
+    dict set changed_cells $name 1
   }
 }
-utl::info FLW 982 "ECO: $rerouted nets to route again."
+set rerouted 0
+set new_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {![dict exists $pins_before $name]} {
+    incr new_nets
+    set changed 1
+  } else {
+    set changed [expr {[dict get $pins_before $name] ne [net_pins $net]}]
+    foreach iterm [$net getITerms] {
+      if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
+        set changed 1
+        break
+      }
+    }
+  }
+  if {$changed} {
+    incr rerouted
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+utl::info FLW 982 "ECO: [dict size $changed_cells] cells changed ($new_cells new), $rerouted nets to route ($new_nets new)."
 
-# ROUTING AND FILL
+# ROUTING
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1
+set markers [drt::detailed_route_num_drvs]
+utl::info FLW 986 "ECO: $markers routing violations after the detailed route."
+if {$markers > 0} {
+  utl::error FLW 987 "ECO: the detailed route ended with $markers violations."
+}
+if {![design_is_routed -verbose]} {
+  utl::error FLW 988 "ECO: the design has unrouted nets after the detailed route."
+}
+
+# FILL
 filler_placement $::env(FILL_CELLS)
-check_placement
+check_placement -verbose
 global_connect
 
+# The database is written ahead of the extraction below, which reorders the wires in memory.
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# TIMING AFTER THE ECO
+set spef $::env(RESULTS_DIR)/6_eco.spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+timing_summary "after" $spef
