@@ -51,6 +51,11 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+# The reset reaches the delay lines' clock gates from the south-east corner through five buffers, and
+# the gates' clock is some 115 ps ahead of the registers'. With no margin the tree's repair left those
+# enables at +0.5 ps, which routing took to -4.3 ps and the ECO could not recover. Placement and the
+# tree's repair therefore work to a setup margin of 20 ps.
+export SETUP_SLACK_MARGIN = 20
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(TILE_FLOW)/route_layers.tcl
