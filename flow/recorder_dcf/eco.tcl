@@ -4,11 +4,6 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 
 # PARASITICS
-# Nets that the repair creates or changes get placement estimates. Without a source of estimates, the
-# first version of this stage sized its slew buffers as if their new nets had no wire (EST-0027), and
-# three pins stayed over the slew limit after routing.
-estimate_parasitics -placement
-
 # The routed wires are not extracted in this session. Extraction reorders every wire in memory, and the
 # detailed router then sees broken wires on nets that it must keep. The final stage extracted this
 # database in a session of its own, so its SPEF is read instead.
@@ -36,6 +31,12 @@ proc timing_summary {label spef} {
   }
 }
 timing_summary "before" $spef
+
+# Nets that the repair creates or changes get placement estimates, while every other net keeps its
+# SPEF. With no source of estimates the repair sized its slew buffers as if their new nets had no wire
+# (EST-0027), and three pins stayed over the slew limit after routing. estimate_parasitics on top of
+# the SPEF stopped the repair (EST-0104).
+est::set_parasitics_src placement
 
 # CELLS AND NETS BEFORE THE REPAIR
 # An instance counts as changed when it is new, moved, or given a master whose pins or obstructions
