@@ -1,0 +1,529 @@
+Recorder-DCF integration notes
+==============================
+
+Recorder-DCF is handed to the chip as one hardened block, ``recorder_dcf``,
+built on ASAP7. The chip places four copies, one for each receive chain. No
+signal passes between the copies, so each copy is timed, supplied and checked
+on its own. Inside the block, eight ``dcf_tile`` macros stand in a row along
+the north edge. The feeder and the calibration engine with its six SRAMs fill
+a strip along the south edge, with the AXI4-Lite register file at its east
+end. What the ports and registers do is specified in
+the interface description, and the arithmetic and cycle schedule in the
+specification.
+
+``make handoff`` writes the hand-off set to ``build/handoff``. It contains
+the GDS with the tile merged in (each cell stored once), the LEF abstract, SS
+and FF Liberty, the netlist, the SPEF of each corner, an SDC for each mode and
+corner, the tile's netlist, SPEF, LEF and Liberty for a flat run of the row,
+and the tile-pin alignment report. The hand-off SDC is written from the routed
+clock tree, so every port delay that the project's SDC hangs on a register's
+clock arrival is a plain number there, and the file reads in a bare STA session.
+``checks/handoff_readback.py`` reads every view back once at the end of
+``make handoff``. The Liberty views carry the
+block's clock insertion delay and its one combinational arc, from
+``s_axi_aresetn`` to the handshake outputs. The chip should time the ports
+against these views, and treat the budgets below as the conditions under
+which the views hold.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+     - derivation
+   * - block outline
+     - 361.152 x 273.24 um
+     - core plus 1.08 um on every side
+   * - core
+     - 358.992 x 271.08 um, from (1.08, 1.08) to (360.072, 272.16) um
+     - tile row, SRAM strip and north band (top floorplan note, section Die
+       and core)
+   * - tile outline
+     - 38.016 x 138.24 um
+     - 22 x 1.728 um by 16 x 8.64 um
+   * - tile ``k`` origin
+     - x = 10.368 + 43.2 k um, y = 129.6 um
+     - row centred on the 1.728 um grid, top of the row 4.32 um below the
+       core's north edge, on the 8.64 um grid
+   * - tile channels
+     - 5.184 um
+     - seven channels, links only
+   * - routing layers
+     - signals on M1 to M7 (tiles M1 to M6), supply alone on M8 and M9
+     - top floorplan note, section Power
+
+Pins
+----
+
+Every signal pin lies on the outline's edge, on the layer given below. The
+west edge has no pin. The M5 pins are 0.024 um wide and reach 0.084 um into
+the block (``clk`` 0.144 um), and the M4 pins on the east edge are 0.024 um
+tall. The exact position of every bit is in the hand-off LEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - ports
+     - pins
+     - position (um)
+     - run
+   * - south
+     - M5
+     - ``adc_stage1``, ``adc_stage2``, ``dac_test``, ``rst_n``, ``scan_en``,
+       ``test_mode``, ``scan_in[35:32]``, ``scan_out[35:32]``
+     - 83
+     - x from 39.564 to 114.636, west of the SRAM group, beside the feeder's
+       port registers
+     - Top routing, second pass (final, after the second ECO round)
+   * - south
+     - M5
+     - ``scan_in``, ``scan_out`` bits ``4k`` to ``4k+3``
+     - 8 per tile
+     - x from 11.340 + 43.2 k to 47.340 + 43.2 k, below tile ``k``
+     - Top routing, second pass (final, after the second ECO round)
+   * - south
+     - M5
+     - ``clk``
+     - 1
+     - x = 186.972, centre of the logic channel between residual SRAMs 2
+       and 3
+     - Top routing, second pass (final, after the second ECO round)
+   * - north
+     - M5
+     - ``dec_data`` bits ``16k`` to ``16k+15``
+     - 16 per tile
+     - x from 19.884 + 43.2 k to 37.452 + 43.2 k, above tile ``k``
+     - Top routing, second pass (final, after the second ECO round)
+   * - north
+     - M5
+     - ``dec_valid``
+     - 1
+     - x = 38.508, above tile 0
+     - Top routing, second pass (final, after the second ECO round)
+   * - east
+     - M4
+     - ``s_axi_aclk``, ``s_axi_aresetn`` and every other ``s_axi_*`` port
+     - 116
+     - y from |TBD:axi-pin-y-low| to |TBD:axi-pin-y-high|, ``s_axi_aclk``
+       at y = |TBD:axi-clock-pin-y|, all below the tile row (y < 129.6)
+     - |TBD:run-top-layout|
+   * - over the block
+     - M9
+     - ``VDD``, ``VSS``
+     - 33 straps each
+     - see section Power grid and bumps
+     -
+
+The pin script constrains the south and north pins to x ranges that do not
+depend on the block's height, above their tiles and beside the feeder. The
+east pins are constrained to the edge below the tile row, so they move with
+it.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period in ``func``
+     - period in ``shift``
+     - waveform
+   * - ``clk``
+     - ``clk``
+     - 904.224 ps (1.10592 GHz)
+     - 10 ns
+     - rising at 0
+   * - ``s_axi_aclk``
+     - ``s_axi_aclk``
+     - 1,808.448 ps
+     - 10 ns, the same tester clock as ``clk``
+     - rising at 0, falling at 904.224 ps in ``func``
+
+``s_axi_aclk`` is ``clk`` divided by two outside the block. Its rising edges
+must coincide with every other rising edge of ``clk``, and it is high for one
+``clk`` period. Which of the two ``clk`` edges it pairs with is free, because
+every request from the AXI domain to core-domain state crosses on a
+four-phase handshake (specification, section Clocks, resets and modes).
+
+Each rising edge of ``s_axi_aclk`` must reach its port within 50 ps of the
+matching rising edge of ``clk`` at its port, early or late, at every corner
+and in both modes (interface description, section Integration). The block's
+SDC adds these 50 ps to the uncertainty of every path between the two clocks,
+which gives 77 ps for setup and 58 ps for hold, so the block has no margin
+for a larger offset. In ``shift`` both ports carry the tester's clock, and
+the same 50 ps apply.
+
+Inside the block, the ``s_axi_aclk`` tree and the tree of the south strip are
+balanced to the tiles' register arrival, so both clocks reach their registers
+at about the same time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+     - run
+   * - mean arrival at the registers, from the ``clk`` port
+     - |TBD:clk-arrival-ss|
+     - |TBD:clk-arrival-ff|
+     - |TBD:run-top-layout|
+   * - arrival at the ``s_axi_aclk`` registers, from their port
+     - |TBD:axi-arrival-ss|
+     - |TBD:axi-arrival-ff|
+     - |TBD:run-top-layout|
+   * - skew over every register and SRAM clock pin of the row (limit 100 ps)
+     - |TBD:hierarchy-skew-ss|
+     - |TBD:hierarchy-skew-ff|
+     - |TBD:run-checks|
+
+Over both modes, the worst setup slack is |TBD:setup-top-ss| at SS and the
+worst hold slack |TBD:hold-top-ff| at FF (|TBD:run-top-signoff|).
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the block's registers, not
+from the clock port. An input delay is the time after that arrival by which
+the chip must have the data at the pin. An output delay is the time that the
+chip keeps for itself ahead of the next edge, so the block delivers the data
+no later than the period less the output delay after the arrival. Every
+minimum is 0, so an input must stay stable until the arrival and an output
+changes no earlier than it. The clock arrival in the previous section converts
+the budgets to times at the ports.
+
+.. list-table:: Budgets in mode ``func``
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay, max / min
+     - output delay, max / min
+   * - ``adc_stage1``, ``adc_stage2``
+     - ``clk``
+     - 362 / 0 ps
+     -
+   * - ``dac_test``
+     - ``clk``
+     -
+     - 362 / 0 ps
+   * - ``dec_data``, ``dec_valid``
+     - ``clk``
+     -
+     - 407 / 0 ps
+   * - ``s_axi_*`` inputs and outputs
+     - ``s_axi_aclk``
+     - 904 / 0 ps
+     - 904 / 0 ps
+   * - ``scan_in``, ``scan_en``, ``test_mode``
+     - ``clk``
+     - 362 / 0 ps
+     -
+   * - ``scan_out``
+     - ``clk``
+     -
+     - 362 / 0 ps
+
+In ``shift`` every port has an input or output delay of 2,000 ps with a
+minimum of 0 against the 10 ns clock.
+
+The block was timed with a ``BUFx2_ASAP7_75t_R`` driving every input and
+10 fF on every output. A chip that drives a port more weakly or loads it more
+heavily must time that port with its own figures against the hand-off
+Liberty.
+
+The two reset inputs are asynchronous. Each enters a two-stage synchronizer,
+and the SDC bounds only the wire from the port to the synchronizer, to one
+clock period, with no hold check. The raw ``s_axi_aresetn`` also forces
+``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_arready`` and
+``s_axi_rvalid`` low through one gate each. The SDC bounds that path to one
+bus period (1,808.448 ps) from the reset port. OpenSTA adds the bus clock's
+arrival at the reset port's reference register to this path's start but not
+to its end, so the project's own timing of it is stricter than the bound by
+that arrival (about 485 ps at SS). The hand-off SDC carries the bound as
+written.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``s_axi_aresetn`` the AXI domain. Both
+are active low and may change at any time, with no timing to either clock.
+Both clocks must run while either reset is asserted, because each reset acts
+through its synchronizer as a synchronous reset. The kit's scan flip-flops
+have no asynchronous reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum assertion
+     - in ``func``
+     - in ``shift``
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+     - 3.617 ns
+     - 40 ns
+   * - ``s_axi_aresetn``
+     - 4 ``s_axi_aclk`` cycles
+     - 7.234 ns
+     - 40 ns
+
+At power-up we assert both resets with both clocks running and release them
+in either order. The synchronized core reset ends two ``clk`` edges after
+``rst_n`` rises, or three when the synchronizer's first stage resolves late,
+and the tiles' reset one edge after that. Block 0 is the first block that the
+port register captures after the core reset ends. ``dec_valid`` rises when
+block 0 reaches ``dec_data``, after the latency of 34 cycles, and until then
+``dec_data`` is zero. No AXI transfer is accepted while either reset is
+active, and an access offered in the first cycle after a reset ends is
+accepted as usual.
+
+Each reset can also be used alone, and the other domain keeps running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - clears
+     - keeps
+     - seen at the ports
+   * - ``rst_n``
+     - tiles, feeder, capture, correlator, fit, calculator, coefficient
+       writer, swap pending and the fit parameters. Every tile returns to the
+       default coefficient set, and the test-sequence generator reloads
+       ``PRBS_SEED``.
+     - SRAM contents and the AXI register file
+     - ``dec_valid`` low and ``dec_data`` zero until the new block 0 arrives,
+       ``dac_test`` zero during the reset. An open core-domain access
+       completes with SLVERR, and a write is lost with the state it was meant
+       for.
+   * - ``s_axi_aresetn``
+     - the register file and the AXI slave
+     - the whole core domain. The filter keeps its coefficients, and a running
+       calibration round goes on with the register values as they now read.
+     - every READY and VALID output low at once, and an open transfer gets no
+       response. ``dac_test`` goes to zero, since ``CONFIG.prbs_enable``
+       clears.
+
+The edges at which an accepted transfer can still be cancelled by an AXI
+reset are given in the specification, section Clocks, resets and modes.
+
+Scan
+----
+
+The block has 36 scan chains. In ``shift`` both clock ports carry the
+tester's 100 MHz clock, and ``scan_en`` and ``test_mode`` are 1. Every clock
+gate is then open through its test enable, and every flip-flop of the block
+is on a chain. In ``func`` both pins must be held at 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - through
+     - flip-flops per chain
+     - run
+   * - ``scan_in[4k+j]`` to ``scan_out[4k+j]``, ``j`` = 0 to 3
+     - tile ``k``
+     - 562
+     - Own checks on the final databases
+   * - ``scan_in[35:32]`` to ``scan_out[35:32]``
+     - top logic
+     - |TBD:top-chain-lengths|
+     - |TBD:run-checks|
+
+The kit's scan flip-flop has only an inverting output, so a chain with an odd
+number of flip-flops delivers its data inverted at ``scan_out``. The tile
+chains do not invert. A load takes as many 10 ns cycles as the longest chain
+has flip-flops. The order of every chain is in ``scan_chains.txt``, which the
+flow writes beside each level's final database.
+
+Power grid and bumps
+--------------------
+
+The block is fed from a flip-chip bump array on its M9 straps, and the
+chip's bump map must contain it. Bumps of 16 um stand on a 40 um
+checkerboard centred on the block, 9 columns by 6 rows. Bump ``(i, j)`` is
+centred at x = 20.576 + 40 i um and y = 36.62 + 40 j um from the block's
+origin, and it is VDD where ``i + j`` is even and VSS otherwise. That gives 27
+bumps on each rail, and the nearest bumps of one rail are 56.6 um apart.
+``flow/recorder_dcf/bumps.tcl`` computes the array from the outline and
+writes a feed point wherever a rail's M9 and M8 straps cross under one of its
+pads, |TBD:feed-points-vdd| on VDD and |TBD:feed-points-vss| on VSS
+(|TBD:run-top-layout|).
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width
+     - VSS centres
+     - VDD centres
+     - use
+   * - M9
+     - vertical
+     - 1.6 um
+     - x = 3.78 + 10.8 n um
+     - x = 9.18 + 10.8 n um
+     - block supply pins, 33 on each rail over the core's height
+   * - M8
+     - horizontal
+     - 1.6 um
+     - y = 3.78 + 10.8 n um
+     - y = 9.18 + 10.8 n um
+     - mesh under M9, over the core's width
+   * - M7
+     - vertical
+     - 0.544 um
+     - pairs on an 8.64 um pitch
+     -
+     - over the whole core, landing on the tiles' M6 supply pins
+
+The static drop limit of 3% per rail is shared between the two levels,
+because their drops add. The top keeps 2%, measured from the bumps to the
+tiles' M6 supply pins, and the tile keeps 1% inside. The percentages are of
+the 0.7 V supply of the typical corner, at which the drop is analysed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - share
+     - limit
+     - at 0.7 V
+     - measured, worst rail
+     - run
+   * - top, bumps to the tiles' M6 pins
+     - 2%
+     - 14 mV
+     - |TBD:ir-top|
+     - |TBD:run-top-signoff|
+   * - tile, M6 pins to the cells
+     - 1%
+     - 7 mV
+     - |TBD:ir-tile|
+     - |TBD:run-tile-signoff|
+   * - whole block, each rail
+     - 3%
+     - 21 mV
+     - at most the sum of the two rows above
+     -
+
+The analysis feeds each rail at its feed points as ideal sources. Drop in the
+package, the bumps and the chip's own supply network is outside these figures
+and must be budgeted by the chip. The loads are every tile at the power of its
+own sign-off run, the SRAM powers of the requirements (2.5 mW for each
+residual SRAM and 1.5 mW for each of the other two) and the top's cells at the
+workload's activity. The figures are estimates, because the SRAM load does
+not come from a layout.
+
+Power
+-----
+
+Power is taken on the final netlist with its parasitics, at the typical
+corner (0.7 V, 25 C), with the activity of the bench's sustained workload
+(``test=workload``) at the functional clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - one block
+     - |TBD:power-block-mw|
+     - |TBD:run-top-signoff|
+   * - of which the eight tiles and six SRAMs
+     - |TBD:power-tiles-srams-mw|
+     - |TBD:run-top-signoff|
+   * - one tile
+     - |TBD:power-tile-mw|
+     - |TBD:run-tile-signoff|
+
+Four copies draw four times the first row. These figures are estimates for
+two reasons:
+
+- The SRAMs have only a typical view in the kit, so their share rests on that
+  view alone.
+- The workload streams codes through the filter at full rate with one
+  coefficient set. No calibration round runs and the test sequence is off, so
+  the capture, the correlator and the SRAMs are nearly idle. The power of a
+  calibration round has not been measured.
+
+No power figure exists at the slow or fast corner.
+
+Blockages and keep-outs
+-----------------------
+
+- The LEF abstract obstructs M1 to M9 over the block. The chip places no cell
+  and routes no wire inside the outline, on any layer.
+- Pins are reached at the edge on their own layer: M5 from below on the south
+  edge and from above on the north edge, M4 from the east. The west edge has
+  no pin, so a neighbouring copy or other logic can stand there.
+- M8 and M9 over the block carry the block's own mesh. The chip's supply
+  reaches the block only through the 54 bumps above, and no other bump or chip
+  supply strap may lie over the outline.
+- The views and figures are for R0 only. Mirroring moves pins to other edges,
+  and a mirror about the x axis also swaps VDD and VSS at every bump, since
+  the array has an even number of rows.
+- The six SRAMs are empty cells in the GDS, because the kit's SRAM models have
+  no layout. The chip must merge real SRAM layouts at these instances before
+  its own DRC and LVS.
+
+Not signed off
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - open items
+     - run
+   * - ``dcf_tile``
+     - |TBD:verdict-tile|
+     - |TBD:open-items-tile|
+     - |TBD:run-tile-signoff|
+   * - ``recorder_dcf``
+     - |TBD:verdict-top|
+     - |TBD:open-items-top|
+     - |TBD:run-top-signoff|
+
+Tile utilization at placement is |TBD:utilization-tile| against the
+specification's 62%, and the top's is |TBD:utilization-top| against 56%
+(|TBD:run-checks|).
+
+These items stand whatever the verdicts:
+
+- The top's lvs check fails its wells item. It takes a GDS cell as a tap only
+  when the top's own database has that master as a well tap. The tile's 1,181
+  taps are the LVT tap cell and the top holds only the RVT one, so n-well
+  strips inside the tiles read as reaching no tap. The tile's own lvs passes
+  wells, and the own check ``tile_layout`` shows that the tile in the top's
+  GDS is the signed-off tile layout with its taps. The item is listed in
+  ``signoff/pending`` as a fault of the command.
+- The tile's mutant score sits at its bar of 26 of 30 and fell to 25 in one
+  run, when an equivalence proof ran out of time under machine load. It is
+  listed in ``signoff/pending`` as a fault of the command.
+- Every path to or from an SRAM is timed on the kit's typical-only view with
+  a 10% derate, so its slack is an estimate, and so are the power and drop
+  figures above.
+- The kit has no LVS deck. The lvs check traces metal and vias to the cells'
+  pins, which proves connectivity but compares no devices.
+- The kit has no antenna rules, so the antenna check has nothing to judge,
+  and the LEF gives no antenna data for the pins.
+- Capture (``scan_en`` 0 with ``test_mode`` 1) is not a mode of its own. Its
+  paths are the functional ones, which ``func`` times at the core period with
+  the clock gates' functional enables.
+- The 50 ps clock offset, the port drivers and loads, and ideal supplies at
+  the bumps are conditions of the block's timing and drop figures, which only
+  the chip can check.
+- Poles with ``A8`` near 511 are outside the filter's state format, which no
+  sign-off check covers (specification, section Exact arithmetic).
