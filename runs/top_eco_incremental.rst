@@ -1,0 +1,108 @@
+Top ECO made incremental
+========================
+
+The top's ECO repaired the final routed database, then removed every signal
+wire and routed the whole top again: two rounds of about 30 minutes on eight
+threads, each moving paths by a few ps. Routing only the changed nets around
+the old wires had reached 220,000 markers at 30% of the first pass, and the
+router then crashed (signal 11). These runs were made on a copy of the top's
+routed database of the first outline before any ECO (setup -8.8 ps SS, hold
+-16.4 ps FF on 42 endpoints), on four threads.
+
+Cause
+-----
+
+The old stage extracted the routed database in the same session, before the
+repair. Extraction rewrites the wires in memory in an order of its own, and
+the detailed router then reads broken wires on nets that it must keep. With
+the tool's own DRC check on one 120 x 120 um window, each database read in a
+session of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - wire entries, whole top
+     - markers in the window
+   * - 6_final.odb as read
+     - 2,073,546
+     - 45
+   * - the same after ``extract_parasitics``, written back
+     - 959,902
+     - 35,914
+
+The markers after extraction were shorts, rectangle-only and minimum-area
+markers (10,000 of each, where the report stops counting) with spacing and
+end-of-line markers, for example
+``Short srcs: net:net4701 net:net7577 ... on Layer M3``. Wire length and via
+count did not change, so only the wires' encoding was damaged. The other
+candidates were ruled out in the same runs: the guides of unchanged nets are in
+the database (200,784 read by the router), legalization moved only new or
+resized cells (216), and the router leaves nets that have wires alone in its
+first passes.
+
+Fix
+---
+
+- The ECO reads the SPEF that the final stage wrote in its own session, and
+  stops if that file is older than the final database.
+- Nets that the repair creates get placement estimates
+  (``est::set_parasitics_src placement``); every other net keeps its SPEF.
+  Calling ``estimate_parasitics -placement`` on top of the SPEF instead stopped
+  the repair with EST-0104.
+- Every cell whose pins and obstructions are unchanged is locked during
+  legalization, so threshold voltage swaps keep their wires.
+- A net loses its wire only if it is new, its pins changed or one of its cells
+  changed. The detailed router then works on the routed database.
+- The stage stops on any marker left after routing, or any unrouted net.
+
+Results
+-------
+
+One round, before the placement estimates for new nets were added:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - func setup, SS
+     - -8.8 ps (2 endpoints)
+     - +9.8 ps
+   * - func hold, FF
+     - -16.4 ps (42 endpoints)
+     - +0.6 ps
+   * - func hold, SS
+     - -4.7 ps
+     - +11.0 ps
+   * - pins over the slew limit
+     - 8
+     - 3
+   * - cells changed
+     -
+     - 216 (188 new, 23 resized, 5 Vt swaps)
+   * - nets routed again
+     -
+     - 439 marked, 299 existing nets changed by the router, 23,587 untouched
+   * - routing markers after each pass
+     -
+     - 865, 174, 167, 0
+   * - wire length
+     - 213,490 um
+     - 213,798 um
+
+The stage took 55 minutes on four threads, 47 of them in the detailed route,
+whose first pass over the whole die took 21. The three pins left over the slew
+limit were on two buffers of this ECO and one placement buffer. The repair had
+sized them with no parasitics for the new nets (EST-0027). With placement
+estimates for new nets, the repair on the same database saw no net without
+parasitics, inserted 8 slew buffers and 99 hold buffers instead of 171, and
+marked 437 nets; that version was run to the start of routing only. Its
+routed result is in the closure run.
+
+Not run here: the antenna check, sign-off and KLayout DRC on this GDS, and a
+second run for repeatability. The stage reports shift-mode setup as -797 ps
+at SS on this database before and after, which is how the flow's session
+reads the shift SDC; sign-off times shift mode on its own and the closure
+run's verdict stands for it.
