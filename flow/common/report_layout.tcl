@@ -189,6 +189,7 @@ if { ![env_var_equals REPORT_PICTURE 0] } {
     }
   }
   close $shapes
-  exec $::env(PYTHON_EXE) [file join [file dirname [info script]] layout_image.py] $shapes_file \
+  # KLayout's Python can print Qt notices on its error stream, so only its exit status counts.
+  exec -ignorestderr $::env(PYTHON_EXE) [file join [file dirname [info script]] layout_image.py] $shapes_file \
     $output/$::env(DESIGN_NAME)_$stage.png
 }

@@ -205,7 +205,7 @@ foreach line [split [string trim [read $bumps]] "\n"] {
 }
 close $bumps
 close $shapes
-exec $::env(PYTHON_EXE) [file join [file dirname [info script]] .. common layout_image.py] \
+exec -ignorestderr $::env(PYTHON_EXE) [file join [file dirname [info script]] .. common layout_image.py] \
   $::env(RESULTS_DIR)/3_place_shapes.txt $::env(WORK_HOME)/recorder_dcf_placed.png
 
 if {[llength $failures]} {

@@ -245,5 +245,5 @@ foreach bterm [$block getBTerms] {
 }
 close $shapes
 close $summary
-exec $::env(PYTHON_EXE) [file join [file dirname [info script]] .. common layout_image.py] $shapes_file \
+exec -ignorestderr $::env(PYTHON_EXE) [file join [file dirname [info script]] .. common layout_image.py] $shapes_file \
   $::env(WORK_HOME)/recorder_dcf_routed.png
