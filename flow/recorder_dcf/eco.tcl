@@ -180,7 +180,75 @@ foreach net [$block getNets] {
 utl::info FLW 982 "ECO: [dict size $changed_cells] cells changed ($new_cells new), $rerouted nets to route ($new_nets new)."
 
 # ROUTING
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1
+# On the first top of the taller outline the router stopped in its third pass with DRT-1231 (a scan
+# input without an access point) on a net that the repair had not touched, and again with the nets
+# within 2 um of the changed cells routed afresh (a scan enable pin elsewhere). Each further attempt gives
+# the router more room: first the nets of every cell within 2 um of a changed cell, then within 6 um,
+# and last every signal net, which is the whole reroute that this stage replaced.
+proc destroy_wires_near {reach} {
+  upvar #0 block block changed_cells changed_cells
+  set reach [ord::microns_to_dbu $reach]
+  set boxes {}
+  foreach name [dict keys $changed_cells] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+  }
+  set destroyed 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set near 0
+    foreach area $boxes {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+      }
+    }
+  }
+  return $destroyed
+}
+
+proc destroy_all_wires {} {
+  upvar #0 block block
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  return $destroyed
+}
+
+# ECO_REROUTE_ALL=1 goes straight to the whole reroute.
+set attempts [list "destroy_wires_near 2.0" "destroy_wires_near 6.0" destroy_all_wires]
+if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL) eq "1"} {
+  set attempts [list destroy_all_wires]
+}
+foreach attempt $attempts {
+  set destroyed [{*}$attempt]
+  utl::info FLW 989 "ECO: $attempt removed the wires of $destroyed more nets."
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
+      -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1} message]} {
+    break
+  }
+  utl::warn FLW 990 "ECO: the detailed route stopped with $message."
+  if {$attempt eq [lindex $attempts end]} {
+    utl::error FLW 991 "ECO: the detailed route stopped after every attempt."
+  }
+}
 set markers [drt::detailed_route_num_drvs]
 utl::info FLW 986 "ECO: $markers routing violations after the detailed route."
 if {$markers > 0} {
