@@ -54,11 +54,14 @@ STAMP = echo "$$(date -u '+%Y-%m-%d %H:%M:%S') $(1) $@" >> build/stage_times.log
 
 signoff:
 	mkdir -p build
-	$(MAKE) layout-tile
+	$(MAKE) -j1 layout-tile
 	$(MAKE) -k -j2 signoff-tile top-after-tile
 
+# The flows run their stages one after the other, so the top's layout takes no job slots from the run
+# beside it. Under -j2 the flow's multi-goal steps ran in parallel, and the fill step started before
+# the detailed route had written its database.
 top-after-tile:
-	$(MAKE) layout-top
+	$(MAKE) -j1 layout-top
 	$(MAKE) -k -j2 signoff-top checks
 	$(MAKE) handoff
 

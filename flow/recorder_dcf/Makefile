@@ -13,7 +13,7 @@ THREADS := 8
 # DFFHQx4 is the only flop with Q, and it has no scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_FLOW)/config.mk \
+ORFS := $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_FLOW)/config.mk \
 	WORK_HOME=$(WORK) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)' TILE_VIEWS=$(TILE_VIEWS)
 
 include $(COMMON)/liberty.mk
