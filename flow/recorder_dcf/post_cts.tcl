@@ -264,11 +264,11 @@ for {set round 1} {$round <= 5} {incr round} {
 # Each SRAM clock pin gets a buffer of its own beside it on the register tree of its column. The
 # macro's inputs need 50 ps of hold in its typical-only view, so the buffer hangs on the tree net
 # whose arrival puts the macro's clock the lead below ahead of the registers that drive its inputs, at
-# the fast corner. The lead is taken from the mean of those registers, while the earliest of them sit
-# behind a clock gate some 20 ps sooner, and the macro's branch parts from theirs at the trunk's root,
-# so the derates apply to nearly the whole tree. A lead of 30 ps left 516 macro inputs short of hold
-# before repair. At 65 ps the paths into the macros keep about 290 ps of setup at the slow corner.
-set sram_lead 65.0
+# the fast corner. The read path has over 500 ps to spare, which the lead comes out of. A lead of 65 ps
+# took the macros' hold buffers from 1,000 to 25 at the tree, but the closure run then read the SRAM
+# clock pins 120 to 176 ps ahead of the latest registers at SS, against the 100 ps of skew that the
+# whole hierarchy may have, so the lead stays at 30 ps.
+set sram_lead 30.0
 set sram_buffer_delay 28.0
 
 # The registers behind a pin, through inverters and buffers.

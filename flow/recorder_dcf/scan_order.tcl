@@ -264,12 +264,53 @@ proc remove_dead_buffers {net} {
   }
 }
 
+# The source of every input pin and output port, traced back through buffers, so that the stitching can
+# be held to the SI pins and the scan_out feeds. A first version walked back from scan_out through a
+# buffer that also fed the correlation SRAM's addr_in[3], rewired it, and the final netlist failed
+# equivalence and the bench.
+proc source_of {net} {
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    if {![is_buffer $inst] || [$inst findITerm A] eq "NULL" || [[$inst findITerm A] getNet] eq "NULL"} {
+      return "[$inst getName]/[[$driver getMTerm] getName]"
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+proc pin_drivers {} {
+  global block
+  set drivers [dict create]
+  foreach inst [$block getInsts] {
+    if {[is_buffer $inst]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      dict set drivers "[$inst getName]/[[$iterm getMTerm] getName]" [source_of [$iterm getNet]]
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
+    dict set drivers [$bterm getName] [source_of [$bterm getNet]]
+  }
+  return $drivers
+}
+set drivers_before [pin_drivers]
+
+# The scan_out port is fed again through the buffers between it and the old last flop, as far back as
+# a net that feeds nothing else.
 set listing [open [file join $::env(RESULTS_DIR) scan_chains.txt] w]
 foreach chain $chains {
   set old_last [lindex $chain_order($chain) end]
   set sink [$block findBTerm "${scan_out_base}\[$chain\]"]
   while {[[$sink getNet] getFirstOutput] ne "NULL" && [[[$sink getNet] getFirstOutput] getInst] ne $old_last} {
-    set sink [[[[$sink getNet] getFirstOutput] getInst] findITerm A]
+    set net [$sink getNet]
+    if {[$net getITermCount] + [$net getBTermCount] != 2} break
+    set sink [[[$net getFirstOutput] getInst] findITerm A]
   }
 
   set old_nets {}
@@ -296,3 +337,17 @@ foreach chain $chains {
     [chain_wire $new_order($chain)] [hop_report $new_order($chain)]]
 }
 close $listing
+
+# Only SI pins and the scan_out ports may have a new source. Buffers are traced through.
+set drivers_after [pin_drivers]
+set moved 0
+dict for {pin driver} $drivers_before {
+  if {[string match */SI $pin] || [string match "${scan_out_base}\\\[*" $pin] || ![dict exists $drivers_after $pin]} continue
+  if {[dict get $drivers_after $pin] ne $driver} {
+    incr moved
+    utl::warn FLW 976 "Scan order changed the source of $pin from $driver to [dict get $drivers_after $pin]."
+  }
+}
+if {$moved} {
+  utl::error FLW 977 "Scan order changed the sources of $moved pins that are not scan inputs or outputs."
+}
