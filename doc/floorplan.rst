@@ -41,7 +41,7 @@ The height follows from the strip and the utilization. The residual SRAMs are
 84 um tall and stand on the south edge. The row sits on the 8.64 um grid, and
 the north band is 4.32 um (16 rows). The row's y moves in steps of 8.64 um, and
 we took the step whose starting utilization is nearest 56% (55.7% as
-estimated below; one step lower gives 57.7%). That leaves a feeder band of
+55.8% measured in the closure run; one step lower gives 57.7%). That leaves a feeder band of
 44.5 um between the SRAM tops and the row. That band carries the 192 bits of code history across
 the die to the windows of all eight tiles, the 128-bit residual bus down to
 the SRAM channels and the clock trunk, and it has room for hold buffers after

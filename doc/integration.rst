@@ -79,39 +79,39 @@ tall. The exact position of every bit is in the hand-off LEF.
      - 83
      - x from 39.564 to 114.636, west of the SRAM group, beside the feeder's
        port registers
-     - Top routing, second pass (final, after the second ECO round)
+     - Closure run
    * - south
      - M5
      - ``scan_in``, ``scan_out`` bits ``4k`` to ``4k+3``
      - 8 per tile
      - x from 11.340 + 43.2 k to 47.340 + 43.2 k, below tile ``k``
-     - Top routing, second pass (final, after the second ECO round)
+     - Closure run
    * - south
      - M5
      - ``clk``
      - 1
      - x = 186.972, centre of the logic channel between residual SRAMs 2
        and 3
-     - Top routing, second pass (final, after the second ECO round)
+     - Closure run
    * - north
      - M5
      - ``dec_data`` bits ``16k`` to ``16k+15``
      - 16 per tile
      - x from 19.884 + 43.2 k to 37.452 + 43.2 k, above tile ``k``
-     - Top routing, second pass (final, after the second ECO round)
+     - Closure run
    * - north
      - M5
      - ``dec_valid``
      - 1
      - x = 38.508, above tile 0
-     - Top routing, second pass (final, after the second ECO round)
+     - Closure run
    * - east
      - M4
      - ``s_axi_aclk``, ``s_axi_aresetn`` and every other ``s_axi_*`` port
      - 116
-     - y from |TBD:axi-pin-y-low| to |TBD:axi-pin-y-high|, ``s_axi_aclk``
-       at y = |TBD:axi-clock-pin-y|, all below the tile row (y < 129.6)
-     - |TBD:run-top-layout|
+     - y from 1.164 to 99.852 um, ``s_axi_aclk``
+       at y = 78.252 um, all below the tile row (y < 129.6)
+     - Closure run
    * - over the block
      - M9
      - ``VDD``, ``VSS``
@@ -172,20 +172,24 @@ at about the same time.
      - FF
      - run
    * - mean arrival at the registers, from the ``clk`` port
-     - |TBD:clk-arrival-ss|
-     - |TBD:clk-arrival-ff|
-     - |TBD:run-top-layout|
+     - 434.4 ps (tile registers 431.6 ps)
+     - 257.6 ps (tile registers 267.2 ps)
+     - Closure run
    * - arrival at the ``s_axi_aclk`` registers, from their port
-     - |TBD:axi-arrival-ss|
-     - |TBD:axi-arrival-ff|
-     - |TBD:run-top-layout|
+     - 466.9 to 473.7 ps
+     - 259.0 to 264.1 ps
+     - Closure run
    * - skew over every register and SRAM clock pin of the row (limit 100 ps)
-     - |TBD:hierarchy-skew-ss|
-     - |TBD:hierarchy-skew-ff|
-     - |TBD:run-checks|
+     - 175.5 ps (fails, see below)
+     - 100.8 ps (fails)
+     - own checks, closure run
 
-Over both modes, the worst setup slack is |TBD:setup-top-ss| at SS and the
-worst hold slack |TBD:hold-top-ff| at FF (|TBD:run-top-signoff|).
+Over both modes, the worst setup slack is +9.5 ps at SS and the
+worst hold slack +6.7 ps at FF (Top sign-off, closure run). In that run the
+SRAM clock pins were placed 65 ps ahead of their input registers at FF, which
+put them 120 to 176 ps ahead of the latest registers at SS and broke the
+100 ps limit. The flow is back at a lead of 30 ps, which met the limit on the
+first outline (86.2 ps); no routed run of the present outline has shown it.
 
 Port budgets
 ------------
@@ -333,11 +337,11 @@ is on a chain. In ``func`` both pins must be held at 0.
    * - ``scan_in[4k+j]`` to ``scan_out[4k+j]``, ``j`` = 0 to 3
      - tile ``k``
      - 562
-     - Own checks on the final databases
+     - closure run (2,248 scan flops a tile)
    * - ``scan_in[35:32]`` to ``scan_out[35:32]``
      - top logic
-     - |TBD:top-chain-lengths|
-     - |TBD:run-checks|
+     - 811, 813, 811 and 811
+     - own checks, closure run
 
 The kit's scan flip-flop has only an inverting output, so a chain with an odd
 number of flip-flops delivers its data inverted at ``scan_out``. The tile
@@ -356,8 +360,8 @@ origin, and it is VDD where ``i + j`` is even and VSS otherwise. That gives 27
 bumps on each rail, and the nearest bumps of one rail are 56.6 um apart.
 ``flow/recorder_dcf/bumps.tcl`` computes the array from the outline and
 writes a feed point wherever a rail's M9 and M8 straps cross under one of its
-pads, |TBD:feed-points-vdd| on VDD and |TBD:feed-points-vss| on VSS
-(|TBD:run-top-layout|).
+pads, 60 on VDD and 52 on VSS
+(Closure run).
 
 .. list-table::
    :header-rows: 1
@@ -403,13 +407,13 @@ the 0.7 V supply of the typical corner, at which the drop is analysed.
    * - top, bumps to the tiles' M6 pins
      - 2%
      - 14 mV
-     - |TBD:ir-top|
-     - |TBD:run-top-signoff|
+     - 1.55% (10.8 mV)
+     - Top sign-off, closure run
    * - tile, M6 pins to the cells
      - 1%
      - 7 mV
-     - |TBD:ir-tile|
-     - |TBD:run-tile-signoff|
+     - 0.42% (2.9 mV)
+     - Tile sign-off, closure run
    * - whole block, each rail
      - 3%
      - 21 mV
@@ -438,14 +442,14 @@ corner (0.7 V, 25 C), with the activity of the bench's sustained workload
      - value
      - run
    * - one block
-     - |TBD:power-block-mw|
-     - |TBD:run-top-signoff|
+     - 129.3 mW
+     - Top sign-off, closure run
    * - of which the eight tiles and six SRAMs
-     - |TBD:power-tiles-srams-mw|
-     - |TBD:run-top-signoff|
+     - 123.2 mW
+     - Top sign-off, closure run
    * - one tile
-     - |TBD:power-tile-mw|
-     - |TBD:run-tile-signoff|
+     - 11.44
+     - Tile sign-off, closure run
 
 Four copies draw four times the first row. These figures are estimates for
 two reasons:
@@ -488,17 +492,17 @@ Not signed off
      - open items
      - run
    * - ``dcf_tile``
-     - |TBD:verdict-tile|
-     - |TBD:open-items-tile|
-     - |TBD:run-tile-signoff|
+     - SIGNOFF PASS
+     - none
+     - Tile sign-off, closure run
    * - ``recorder_dcf``
-     - |TBD:verdict-top|
-     - |TBD:open-items-top|
-     - |TBD:run-top-signoff|
+     - SIGNOFF FAIL
+     - lvs wells item (fault of the command); equivalence, RTL check and gate-level bench fail on one SRAM address pin moved by the scan order script, fixed in the scripts and not rerun
+     - Top sign-off, closure run
 
-Tile utilization at placement is |TBD:utilization-tile| against the
-specification's 62%, and the top's is |TBD:utilization-top| against 56%
-(|TBD:run-checks|).
+Tile utilization at placement is 62.3% against the
+specification's 62%, and the top's is 55.8% against 56%
+(own checks, closure run).
 
 These items stand whatever the verdicts:
 

@@ -188,3 +188,69 @@ are the flow's report, which signoff confirmed for the final database.
      - 0 router violations
      - 22,319 top cells
      - 3,031 um2 of top cells
+   * - Tile on the taller outline, first pass (``runs/tile_outline_first.rst``)
+     - dcf_tile
+     - 12
+     - GDS, not signed off
+     - -4.6
+     - -11
+     - +9.2 ps at FF
+     - none
+     - 0 router violations
+     - 24,619 cells
+     - 3,173 um2, 65.4% routed
+   * - Top tree stage with scan order and SRAM lead, first outline (``runs/top_hold_cause.rst``)
+     - recorder_dcf
+     - 12
+     - clock tree
+     - +1.0
+     - 0
+     - +8.9 ps at FF
+     - not measured
+     - not run
+     - 26,579 cells in all, 663 hold buffers
+     - not measured
+   * - Top ECO made incremental, first outline (``runs/top_eco_incremental.rst``)
+     - recorder_dcf
+     - 12
+     - ECO, routed
+     - +9.8
+     - 0
+     - +0.6 ps at FF
+     - none
+     - 0 router violations, 3 pins over the slew limit
+     - 216 cells changed
+     - wire 213,798 um
+   * - Closure run, tile (``runs/closure_run.rst``)
+     - dcf_tile
+     - 12
+     - GDS, full signoff run
+     - +19.5
+     - 0
+     - +9.2 ps at FF
+     - none
+     - 0 router violations, drc passed
+     - 23,262 placed, 24,703 routed
+     - 3,181 um2, 62.3% placed, 65.6% routed
+   * - Closure run, top (``runs/closure_run.rst``), routed before the ECO
+     - recorder_dcf
+     - 12
+     - routed
+     - +4.5
+     - 0
+     - -10.0 ps at FF, 12 endpoints
+     - none
+     - 0 router violations
+     - 17,281 placed, 19,056 routed
+     - 2,745 um2 of top cells with taps placed, 55.8%
+   * - Closure run, top, final after one ECO round (whole reroute)
+     - recorder_dcf
+     - 12
+     - GDS, full signoff run (SIGNOFF FAIL: equiv, rtl, gatesim)
+     - +9.5
+     - 0
+     - +6.7 ps at FF
+     - none
+     - 0 router violations, drc passed
+     - 19,140 top cells
+     - 2,803 um2 of top cells

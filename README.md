@@ -11,59 +11,73 @@ each) in a row under a top level (`recorder_dcf`) that holds the feeder, the
 calibration engine with six SRAMs, the coefficient writer and an AXI4-Lite
 register file.
 
-![Top level after routing and its two ECO rounds](runs/recorder_dcf_route.png)
+![Top level after routing and its ECO](runs/recorder_dcf_route.png)
 
 The tile is signed off: `signoff run` on its final database ends with
-`SIGNOFF PASS dcf_tile`. The top is **not signed off**. Its `signoff run` on
-the final database leaves one item open, the lvs check's wells item, which is
-a fault of the command at a hierarchical top (it does not see the taps inside
-the hardened tile) and is listed in `signoff/pending` with the own check that
-stands in. The tile's utilization is above the plan's 62%, which the own
-utilization check reports as a miss.
+`SIGNOFF PASS dcf_tile`. The top is **not signed off**: its `signoff run` on the closure run's final database ends with `SIGNOFF FAIL recorder_dcf`, with the lvs wells item open (a fault of the command, listed in `signoff/pending` with the own check that stands in) and equivalence, the RTL check and the gate-level bench failing on one SRAM address pin that the scan order script had moved. The script is fixed, and the fix has not been through a routed run.
+
+The closure run (`runs/closure_run.rst`) was not one uninterrupted
+`make signoff`. The tile's layout and sign-off ran in it from an empty build
+folder, but the run stopped in the top's route step, where the `-j2` of the
+sign-off target had reached the flow's own make and started the fill step
+beside the detailed route (fixed in commit `61f7fac`). The top was then taken
+on stage by stage from its routed database with the committed scripts, its ECO
+with the whole reroute (`ECO_REROUTE_ALL=1`), and its sign-off, the own checks
+and the hand-off ran as `make signoff` runs them.
 
 ## Targets
 
-Figures are from the runs named in the last column (records in `runs/`).
-Slack is at SS with 27 ps setup and 8 ps hold uncertainty and 5% derates;
-hold is also at FF. "Tile sign-off" is `signoff run` on the tile's final
-database (`runs/tile_signoff.rst`), "Top sign-off" the same on the top's final
-database after its second ECO round (`runs/top_signoff.rst`), and "own
-checks" is `make checks` on those two final databases (`runs/checks_final.rst`).
+Figures are from the closure run (`runs/closure_run.rst`): `make signoff` on a
+fresh clone of commit `fd74541` with an empty build folder. "Tile sign-off" and
+"Top sign-off" are its `signoff run` on each level's final database, and "own
+checks" its `make checks` on both final databases. Slack is at SS with 27 ps
+setup and 8 ps hold uncertainty and 5% derates; hold is also at FF.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput | 8 samples per cycle | 8.000 | bench `test=workload` (signoff bench check) |
 | latency, code to sample | at most 44 cycles | 34 | bench `test=workload` |
 | bit-exact output | against the model | all lanes of 12 runs, RTL and final netlists | signoff bench and gatesim, both levels |
-| setup, tile | met | +8.4 ps SS (func); every mode and corner met | Tile sign-off |
-| hold, tile | met | +9.8 ps FF, +22.7 ps SS, func and shift | Tile sign-off |
-| setup, top | met | +7.4 ps SS (func); every mode and corner met | Top sign-off |
-| hold, top | met | +8.3 ps FF, +12.8 ps SS, func and shift | Top sign-off |
-| tile-to-tile flat timing, full row | met | SS: setup +5.2 ps, hold +21.0 ps; FF: setup +300.1 ps, hold +6.4 ps (tile-to-tile links alone: setup +110.7 ps SS, hold +23.2 ps FF) | own check `flat_timing` |
+| setup, tile | met | +19.5 ps SS (func); every mode and corner met | Tile sign-off |
+| hold, tile | met | +9.2 ps FF, +21.4 ps SS, func and shift | Tile sign-off |
+| setup, top | met | +9.5 ps SS (func); every mode and corner met | Top sign-off |
+| hold, top | met | +6.7 ps FF, +12.3 ps SS, func and shift | Top sign-off |
+| tile-to-tile flat timing, full row | met | SS: setup +9.4 ps, hold +9.9 ps; FF: setup +257.7 ps, hold +6.7 ps (tile-to-tile links alone: setup +123.7 ps SS, hold +31.3 ps FF) | own check `flat_timing` |
+| skew across the hierarchy | 100 ps | **175.5 ps SS, 100.8 ps FF** over every register and SRAM clock pin of the row (SRAM clock lead of 65 ps; back at 30 ps, not rerun) | own check `clock_skew` |
+| clock skew inside each level | | tile 36.0 ps, top 56.6 ps (signoff clocks); port skew tile 19.6 ps, top 29.8 ps | Tile sign-off, Top sign-off |
+| SLVT share | at most 25% of cells | tile 2.5%, top 2.7%, row 2.5% of 216,870 cells | own check `slvt_share` |
+| facing tile pins | zero offset | 756 of 756 pairs at zero offset | own check `pin_alignment` |
+| utilization, top | 56% at first placement | 55.8% placed (own check) | own check `utilization` |
+| outline, top | at most 99,800 um2 | 98,681 um2 (361.152 x 273.24 um) | Top sign-off (goal) |
+| DRC, LVS | clean | tile: drc and lvs pass; top: drc passes (0), lvs open on the wells item only (tool) | Tile sign-off, Top sign-off |
+| top size | about 16,000 cells | 17,281 placed, 19,140 routed (649 of them hold buffers) | closure run |
 | input delay, ADC codes | 362 ps | in the SDC, held by `signoff` sdc and `--early` | Top sign-off, CI |
 | output delay, test bits | 362 ps | in the SDC | Top sign-off, CI |
 | output delay, decimator | 407 ps | in the SDC | Top sign-off, CI |
 | AXI input and output delay | 904 ps | in the SDC | Top sign-off, CI |
-| skew across the hierarchy | 100 ps | 86.2 ps SS, 60.7 ps FF over every register and SRAM clock pin of the row | own check `clock_skew` |
-| clock skew inside each level | | tile 36.8 ps, top 67.3 ps (signoff clocks) | Tile sign-off, Top sign-off |
-| SLVT share | at most 25% of cells | tile 1.3%, top 2.4%, row 1.4% | own check `slvt_share` |
-| static IR drop | 2% top, 1% tile | top 1.55% (10.8 mV, estimate: typical-only SRAM power), tile 0.38% (2.6 mV) | Top sign-off, Tile sign-off |
-| facing tile pins | zero offset | 756 of 756 pairs at zero offset | own check `pin_alignment` |
-| utilization, tile | 62% at first placement | **66.3%** placed (3,049 um2 of cells and taps in a 4,597 um2 core), 69.6% routed | own check `utilization`, Tile sign-off |
-| utilization, top | 56% at first placement | 56.5% placed (48,811 um2 of tile, SRAM and cell area over 86,409 um2 of core less channels) | own check `utilization` |
-| DRC, LVS | clean | tile: drc and lvs pass; top: drc passes, lvs open on the wells item only (tool) | Tile sign-off, Top sign-off |
-| tile size | about 22,000 cells | 23,223 placed, 24,578 routed | Tile routing, second pass |
-| top size | about 16,000 cells | 17,213 placed, 22,319 routed (3,969 of them hold buffers) | Top routing, second pass |
+| static IR drop | 2% top, 1% tile | top 1.55% (10.8 mV, estimate: typical-only SRAM power), tile 0.42% (2.9 mV) | Top sign-off, Tile sign-off |
+| utilization, tile | 62% at first placement | 62.3% placed (3,056 um2 of cells and taps in a 4,909 um2 core), 65.6% routed | own check `utilization`, Tile sign-off |
+| outline, tile | at most 5,360 um2 | 5,255 um2 (38.016 x 138.24 um) | Tile sign-off (goal) |
+| tile size | about 22,000 cells | 23,262 placed, 24,703 routed | closure run |
 
 ## Sizes
 
 | level | die | core | cells, final | cell area, final |
 |---|---|---|---|---|
-| `dcf_tile` | 38.016 x 129.6 um | 36.072 x 127.44 um (4,597 um2) | 24,578 | 3,165 um2 |
-| `recorder_dcf` | 361.152 x 255.96 um | 358.992 x 253.8 um (91,112 um2, 86,409 um2 less the seven tile channels) | 22,319 top cells, 8 tiles, 6 SRAMs | 3,031 um2 of top cells, 39,415 um2 of tiles, 6,671 um2 of SRAMs |
+| `dcf_tile` | 38.016 x 138.24 um | 36.072 x 136.08 um (4,909 um2) | 24,703 | 3,181 um2 |
+| `recorder_dcf` | 361.152 x 273.24 um | 358.992 x 271.08 um (97,316 um2, 92,299 um2 less the seven tile channels) | 19,140 top cells, 8 tiles, 6 SRAMs | 2,803 um2 of top cells, 42,042 um2 of tiles, 6,671 um2 of SRAMs |
 
 The tiles stand on a 43.2 um pitch with 5.184 um channels. The SRAM logic
 channels are 12.224, 12.224 and 8.920 um wide.
+
+## Release
+
+Release 1.0 is not made. Its bar is a `make signoff` from a fresh clone that
+runs through, and the closure run did not (see above); the scripts that it
+took changed after it (`-j1` in the flows, the ECO's fallback to the whole
+reroute). The hand-off views of the closure run's databases were written by
+`make handoff` (18 views, each read back) and are described in `doc/integration.rst`;
+they are not a release.
 
 ## Running
 
@@ -74,14 +88,18 @@ supplies, floorplan, pins and scan chains), the top's synthesis, and
 `signoff run --early` on both levels.
 
 `make signoff` rebuilds both levels from synthesis to GDS (`make layout`,
-with the tile's ECO stage and the top's two ECO rounds),
-runs `signoff run` on each, runs the own checks (`make checks`) and gathers
-the hand-off views (`make handoff`: GDS, LEF, SS and FF Liberty, netlist,
-SPEF, SDC and the tile-pin alignment report). It takes hours and runs outside
-CI. Other targets: `make model`, `make function`, `make tile-place`,
-`make tile-views`, `make top-place`, and each stage in `flow/dcf_tile` and
-`flow/recorder_dcf` (`place`, `cts`, `grt`, `route`, `eco`, `final`,
-`views`). Every result goes to `build/`.
+with the tile's ECO stage and the top's incremental ECO), runs `signoff run`
+on each with `--record` (the tile's beside the top's layout), runs the own
+checks (`make checks`) beside the top's sign-off, and writes the hand-off
+views (`make handoff`: GDS with the tile merged in, LEF, SS and FF Liberty,
+netlist, SPEF of each corner, SDC of each mode and corner with every port
+delay as a number, the tile's views for a flat run, the tile-pin alignment
+report, and a read-back of every view). Each step writes its start and end to
+`build/stage_times.log`. It takes hours and runs outside CI. Other targets:
+`make model`, `make function`, `make tile-place`, `make tile-views`,
+`make top-place`, and each stage in `flow/dcf_tile` and `flow/recorder_dcf`
+(`place`, `cts`, `grt`, `route`, `eco`, `final`, `views`). Every result goes
+to `build/`.
 
 Tools that the project needs, all installed on the machine image:
 
@@ -102,34 +120,39 @@ from the model's bias measurement (`runs/review_changes.rst`).
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, interface, design review, budgets, top floorplan |
+| `doc/` | specification, interface, design review, budgets, top floorplan, integration notes |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | self-checking testbench and its reference model |
 | `model/` | bit-exact Python model and its tests; `make_vectors.py` writes `tests/cases/` |
 | `constraints/` | SDC of both levels in modes `func` and `shift` |
 | `flow/` | ORFS configurations and Tcl hooks of both levels |
-| `checks/` | own checks: flat row timing, hierarchy skew, SLVT share, pin alignment, utilization, position strap, tile layout in the top's GDS, four-state and scan shift runs |
+| `checks/` | own checks: flat row timing, hierarchy skew, SLVT share, pin alignment, utilization, position strap, tile layout in the top's GDS, four-state and scan shift runs; read-back of the hand-off views |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `designs/` | design descriptions for `signoff` |
 | `runs/` | run table, run records, pictures |
 
 ## Open items
 
-- The top's lvs check fails its wells item: it counts the 1,888 n-well
-  strips of the eight tiles (236 a tile) as reaching no tap, since it traces
-  the hardened tile only to its pins. The taps are in the tile (1,181 in
-  each), the tile's own lvs passes wells, and `checks/tile_layout.py` shows
-  that the tile in the top's GDS is exactly the layout that the tile's
-  sign-off passed. It is listed in `signoff/pending` as a fault of the
-  command.
-- The tile's utilization is 66.3% at placement against the plan's 62%, on
-  the outline that the top's floorplan is built around. The residue rows of
-  the block loops and the repairs took the extra area. Meeting 62% needs a
-  core about 0.5 um wider in every tile, and the row and the top's
-  floorplan with it.
-- The tile's mutant score is at the bar (26 of 30). It fell to 25 in an
-  earlier run when one equivalence proof ran out of time, so its row stays
-  in `signoff/pending` as a fault of the command.
+- The top's lvs check fails its wells item. The check takes a GDS cell as a
+  tap only if its name is a master of the top's own database with the class
+  WELLTAP. The tile's taps are `TAPCELL_ASAP7_75t_L` (the tile's first Vt is
+  LVT), and the top holds only `TAPCELL_ASAP7_75t_R`, so the n-wells inside
+  the tiles read as reaching no tap. The tile's own lvs passes wells, and
+  `checks/tile_layout.py` shows that the tile in the top's GDS is exactly the
+  layout that the tile's sign-off passed. It is listed in `signoff/pending`
+  as a fault of the command.
+- The top's ECO is incremental only in part. On the taller outline its
+  detailed route stopped twice with DRT-1231 (a pin without an access point
+  on a net that the repair had not touched), so the stage falls back to
+  rerouting the nets near the changed cells and then every net. The closure
+  run used the whole reroute (`runs/top_eco_incremental.rst`).
+- `make signoff` has not yet run through from a fresh clone in one piece
+  (`runs/closure_run.rst`).
+- The tile's mutant score is 26 of 30 (bar 85%). The survivors are clock-gate
+  enables of delay stages past the strap's tap, the block update's gate in
+  tiles 0 to 6 and reset values that only resets shorter than the specified
+  four cycles expose; the bench may not name nets inside the design, so no
+  test at the ports reaches them (`runs/tile_mutants.rst`).
 - The filter's state format (20 bits, 10 fraction bits) cannot hold poles
   with `A8` near 511: rounding noise integrated by the loops leaves the range
   (specification, section Exact arithmetic).
@@ -138,3 +161,4 @@ from the model's bias measurement (`runs/review_changes.rst`).
   the placed counts with the requirements' figures.
 - SRAM timing and power rest on the kit's typical-only SRAM views, so paths
   that touch an SRAM and the top's power and IR figures are estimates.
+- No bench run uses a reset of exactly the minimum four cycles.
