@@ -37,7 +37,7 @@ setup and 8 ps hold uncertainty and 5% derates; hold is also at FF.
 |---|---|---|---|
 | throughput | 8 samples per cycle | 8.000 | bench `test=workload` (signoff bench check) |
 | latency, code to sample | at most 44 cycles | 34 | bench `test=workload` |
-| bit-exact output | against the model | all lanes of 12 runs, RTL and final netlists | signoff bench and gatesim, both levels |
+| bit-exact output | against the model | all lanes of 12 runs on the RTL; tile final netlist all runs; **top final netlist fails `test=calibration` and `test=registers`** (22 of 24 gatesim items, one SRAM address pin moved) | signoff bench and gatesim, both levels |
 | setup, tile | met | +19.5 ps SS (func); every mode and corner met | Tile sign-off |
 | hold, tile | met | +9.2 ps FF, +21.4 ps SS, func and shift | Tile sign-off |
 | setup, top | met | +9.5 ps SS (func); every mode and corner met | Top sign-off |
@@ -75,7 +75,8 @@ channels are 12.224, 12.224 and 8.920 um wide.
 Release 1.0 is not made. Its bar is a `make signoff` from a fresh clone that
 runs through, and the closure run did not (see above); the scripts that it
 took changed after it (`-j1` in the flows, the ECO's fallback to the whole
-reroute). The hand-off views of the closure run's databases were written by
+reroute, the scan order script's walk and source check, the SRAM clock lead
+back at 30 ps). The hand-off views of the closure run's databases were written by
 `make handoff` (18 views, each read back) and are described in `doc/integration.rst`;
 they are not a release.
 
