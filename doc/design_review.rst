@@ -90,8 +90,9 @@ Findings
        (specification, section Clocks, resets and modes, and interface
        description, section Accesses that meet).
      - ``test=core_reset_traffic`` and ``test=axi_reset_traffic``, with an
-       access in the first cycle after each reset ends and the AXI reset
-       falling just before an edge at which a write is offered.
+       access in the first cycle after each reset ends, the AXI reset
+       falling just before an edge at which a write is offered, and one reset
+       of each domain at exactly the minimum of four cycles.
    * - R6. The stage-1 delay had no path into the tiles
      - As a register field, ``d`` would change under running traffic at an
        AXI reset alone, and a write of ``d`` would land on an arbitrary block.

@@ -91,5 +91,9 @@ mutant builds:
 
 The specification requires every reset to last at least four cycles, so a test
 with a shorter reset would check behaviour that is not specified, and none was
-added. No bench run uses a reset of exactly four cycles (the runs use 10 and
-80); such a test kills none of these mutants and is not in the bench.
+added. The bench now also holds one reset of each domain at exactly four
+cycles (``core_reset_traffic``: ``rst_n`` low for four clk edges with a swap
+pending; ``axi_reset_traffic``: ``s_axi_aresetn`` low for four aclk cycles with
+a read open). With it the top's scores stayed at 29 of 30 and 19 of 20, with
+the same two survivors and line coverage of 98.6%, as the probes above had
+predicted.

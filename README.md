@@ -162,4 +162,3 @@ from the model's bias measurement (`runs/review_changes.rst`).
   the placed counts with the requirements' figures.
 - SRAM timing and power rest on the kit's typical-only SRAM views, so paths
   that touch an SRAM and the top's power and IR figures are estimates.
-- No bench run uses a reset of exactly the minimum four cycles.
