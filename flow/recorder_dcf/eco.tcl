@@ -180,11 +180,11 @@ foreach net [$block getNets] {
 utl::info FLW 982 "ECO: [dict size $changed_cells] cells changed ($new_cells new), $rerouted nets to route ($new_nets new)."
 
 # ROUTING
-# On the first top of the taller outline the router stopped in its third pass with DRT-1231 (a scan
-# input without an access point) on a net that the repair had not touched, and again with the nets
-# within 2 um of the changed cells routed afresh (a scan enable pin elsewhere). Each further attempt gives
-# the router more room: first the nets of every cell within 2 um of a changed cell, then within 6 um,
-# and last every signal net, which is the whole reroute that this stage replaced.
+# The stage routes every signal net again by default. The partial reroute (ECO_INCREMENTAL=1) removes
+# only the wires near the changed cells, but on this outline its detailed route stopped with DRT-1231
+# (a scan enable pin without an access point, on a flop beside the slew buffer that drives it) within
+# 2 um and within 6 um alike. A second detailed route in the same session after such a stop ended with
+# 238 markers that no further pass removed, so a stopped attempt ends the stage.
 proc destroy_wires_near {reach} {
   upvar #0 block block changed_cells changed_cells
   set reach [ord::microns_to_dbu $reach]
@@ -232,22 +232,16 @@ proc destroy_all_wires {} {
   return $destroyed
 }
 
-# ECO_REROUTE_ALL=1 goes straight to the whole reroute.
-set attempts [list "destroy_wires_near 2.0" "destroy_wires_near 6.0" destroy_all_wires]
-if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL) eq "1"} {
-  set attempts [list destroy_all_wires]
+if {[info exists ::env(ECO_INCREMENTAL)] && $::env(ECO_INCREMENTAL) eq "1"} {
+  set attempt "destroy_wires_near 2.0"
+} else {
+  set attempt destroy_all_wires
 }
-foreach attempt $attempts {
-  set destroyed [{*}$attempt]
-  utl::info FLW 989 "ECO: $attempt removed the wires of $destroyed more nets."
-  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
-      -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1} message]} {
-    break
-  }
-  utl::warn FLW 990 "ECO: the detailed route stopped with $message."
-  if {$attempt eq [lindex $attempts end]} {
-    utl::error FLW 991 "ECO: the detailed route stopped after every attempt."
-  }
+set destroyed [{*}$attempt]
+utl::info FLW 989 "ECO: $attempt removed the wires of $destroyed more nets."
+if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1} message]} {
+  utl::error FLW 991 "ECO: the detailed route stopped with $message."
 }
 set markers [drt::detailed_route_num_drvs]
 utl::info FLW 986 "ECO: $markers routing violations after the detailed route."
