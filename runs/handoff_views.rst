@@ -75,3 +75,7 @@ both cells of their LEF size, eight tile placements and every kit cell equal
 to the kit's GDS. It failed once on each of a truncated LEF, an SDC naming a
 port that does not exist, the project's shift SDC copied in unresolved, and
 the doubled GDS (``146 kit cells differ from the kit GDS``).
+
+The second closure run's ``make handoff`` wrote the same 18 views from its
+final databases in 3.5 minutes, and the read-back passed again
+(``runs/closure_run2.rst``, section Hand-off).

@@ -254,3 +254,47 @@ are the flow's report, which signoff confirmed for the final database.
      - 0 router violations, drc passed
      - 19,140 top cells
      - 2,803 um2 of top cells
+   * - Second closure run, tile (``runs/closure_run2.rst``)
+     - dcf_tile
+     - 12
+     - GDS, full signoff run (SIGNOFF PASS)
+     - +19.5
+     - 0
+     - +9.2 ps at FF
+     - none
+     - 0 router violations, drc passed
+     - 23,262 placed, 24,703 routed
+     - 3,181 um2, 62.3% placed, 65.6% routed
+   * - Second closure run, top, routed before the ECO
+     - recorder_dcf
+     - 12
+     - routed
+     - +9.5
+     - 0
+     - -12.7 ps at FF, 19 endpoints
+     - none
+     - 0 router violations
+     - 17,281 placed, 20,575 routed
+     - 2,745 um2 of top cells with taps placed, 55.8%
+   * - Second closure run, top ECO, partial reroutes then the whole reroute in one session
+     - recorder_dcf
+     - 12
+     - ECO stopped (DRT-1231 twice, then 238 markers)
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - 238 markers
+     - 20,657 top cells
+     - not measured
+   * - Second closure run, top, final after the whole reroute in its own session
+     - recorder_dcf
+     - 12
+     - GDS, full signoff run (SIGNOFF FAIL: port skew; lvs wells open)
+     - +10.3
+     - 0
+     - +6.7 ps at FF
+     - none
+     - 0 router violations, drc passed
+     - 20,657 top cells
+     - 2,918 um2 of top cells

@@ -106,3 +106,26 @@ second run for repeatability. The stage reports shift-mode setup as -797 ps
 at SS on this database before and after, which is how the flow's session
 reads the shift SDC; sign-off times shift mode on its own and the closure
 run's verdict stands for it.
+
+Second closure run
+------------------
+
+In the second closure run (``runs/closure_run2.rst``) the stage ran its
+partial reroute first, as the scripts then did. The nets within 2 um of the
+107 changed cells (3,195 more nets) and then within 6 um (4,802 more) were
+routed again, and both detailed routes stopped in their third pass on the same
+pin:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_calibration.u_calculator.bank\[0\]\[49\]$_SDFF_PN0_/SE does not have access point
+
+The flop is unchanged. It abuts the slew buffer that drives its scan enable
+net. The whole reroute that followed in the same session ended with 238
+markers, and from its sixth pass on each pass took under a second without
+removing any. The same whole reroute in a session of its own, on the same
+database, ended with none. The stage now routes every net by default, in
+one attempt, and ``ECO_INCREMENTAL=1`` runs the partial reroute as one attempt
+that stops the stage when it fails. The cause of the missing access point
+has not been found, so no ECO on this outline has routed only its changed
+nets.

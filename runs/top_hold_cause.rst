@@ -88,3 +88,34 @@ shift check passed on the reordered netlists (32 tile chains and chains 32 to
 35). Electrical repair then buffered 16 nets with 367 buffers, against 3 nets
 and 332 before, since a few hops now run between distant groups. The tree
 stage took 3 min 27 s instead of 3 min 13 s.
+
+Routed with the 30 ps SRAM lead
+-------------------------------
+
+The second closure run (``runs/closure_run2.rst``) routed the top with the
+scan order fix and the SRAM lead back at 30 ps. Hold buffers in the final
+database, by the class of the channel they stand in:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - first closure run (65 ps lead)
+     - second closure run (30 ps lead)
+   * - scan inputs
+     - 87
+     - 98
+   * - SRAM channels
+     - 9
+     - 1,500 (670, 593 and 237)
+   * - other
+     - 553
+     - 566
+   * - top cells routed
+     - 19,140
+     - 20,657
+
+The row's clock skew was 97.1 ps at SS against 100 ps, with an SRAM clock pin
+earliest (379.3 ps) and a core port register latest (476.4 ps), so the lead
+cannot grow by more than about 3 ps unless the register arrivals are drawn
+closer together first.

@@ -14,43 +14,54 @@ register file.
 ![Top level after routing and its ECO](runs/recorder_dcf_route.png)
 
 The tile is signed off: `signoff run` on its final database ends with
-`SIGNOFF PASS dcf_tile`. The top is **not signed off**: its `signoff run` on the closure run's final database ends with `SIGNOFF FAIL recorder_dcf`, with the lvs wells item open (a fault of the command, listed in `signoff/pending` with the own check that stands in) and equivalence, the RTL check and the gate-level bench failing on one SRAM address pin that the scan order script had moved. The script is fixed, and the fix has not been through a routed run.
+`SIGNOFF PASS dcf_tile`. The top is **not signed off**. On the second closure
+run's final database its `signoff run` passes every item but two: port skew
+at SS (54.7 ps against 45.2 ps, one feeder port register on a late clock
+leaf), and the lvs wells item, a fault of the command. Both are listed in
+`signoff/pending`, the wells row with the own check that stands in. Its
+verdict line reads `SIGNOFF FAIL` with equivalence, the RTL check and the
+gate-level bench among the failed checks as well, because their pending rows
+from the first closure run no longer matched a failure. Those rows are
+removed, and a `--only clocks,lvs` run with the new list reads both items as
+open.
 
-The closure run (`runs/closure_run.rst`) was not one uninterrupted
-`make signoff`. The tile's layout and sign-off ran in it from an empty build
-folder, but the run stopped in the top's route step, where the `-j2` of the
-sign-off target had reached the flow's own make and started the fill step
-beside the detailed route (fixed in commit `61f7fac`). The top was then taken
-on stage by stage from its routed database with the committed scripts, its ECO
-with the whole reroute (`ECO_REROUTE_ALL=1`), and its sign-off, the own checks
-and the hand-off ran as `make signoff` runs them.
+The second closure run (`runs/closure_run2.rst`) was not one uninterrupted
+`make signoff` either. Both levels were built from an empty build folder on
+a fresh clone of `9ef5d8b`, and the tile was signed off inside the run. The
+top's ECO stopped it, because two partial reroutes stopped with DRT-1231 and
+the whole reroute after them in the same session ended with 238 markers. The
+ECO was then run again in a session of its own with the whole reroute, which
+is now the stage's default (`5fed002`), and the top's sign-off, the own
+checks and the hand-off followed in the same build folder.
 
 ## Targets
 
-Figures are from the closure run (`runs/closure_run.rst`): `make signoff` on a
-fresh clone of commit `fd74541` with an empty build folder. "Tile sign-off" and
-"Top sign-off" are its `signoff run` on each level's final database, and "own
-checks" its `make checks` on both final databases. Slack is at SS with 27 ps
-setup and 8 ps hold uncertainty and 5% derates; hold is also at FF.
+Figures are from the second closure run (`runs/closure_run2.rst`): both
+levels built by `make signoff` on a fresh clone of commit `9ef5d8b` with an
+empty build folder, the top's ECO run again on its own, and both sign-off
+runs at commit `5fed002`. "Tile sign-off" and "Top sign-off" are its
+`signoff run` on each level's final database, and "own checks" its
+`make checks` on both final databases. Slack is at SS with 27 ps setup and
+8 ps hold uncertainty and 5% derates; hold is also at FF.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput | 8 samples per cycle | 8.000 | bench `test=workload` (signoff bench check) |
 | latency, code to sample | at most 44 cycles | 34 | bench `test=workload` |
-| bit-exact output | against the model | all lanes of 12 runs on the RTL; tile final netlist all runs; **top final netlist fails `test=calibration` and `test=registers`** (22 of 24 gatesim items, one SRAM address pin moved) | signoff bench and gatesim, both levels |
+| bit-exact output | against the model | all lanes of every bench run on the RTL, and of every gate-level run on the synthesised and final netlists of both levels | Tile sign-off, Top sign-off |
 | setup, tile | met | +19.5 ps SS (func); every mode and corner met | Tile sign-off |
 | hold, tile | met | +9.2 ps FF, +21.4 ps SS, func and shift | Tile sign-off |
-| setup, top | met | +9.5 ps SS (func); every mode and corner met | Top sign-off |
-| hold, top | met | +6.7 ps FF, +12.3 ps SS, func and shift | Top sign-off |
-| tile-to-tile flat timing, full row | met | SS: setup +9.4 ps, hold +9.9 ps; FF: setup +257.7 ps, hold +6.7 ps (tile-to-tile links alone: setup +123.7 ps SS, hold +31.3 ps FF) | own check `flat_timing` |
-| skew across the hierarchy | 100 ps | **175.5 ps SS, 100.8 ps FF** over every register and SRAM clock pin of the row (SRAM clock lead of 65 ps; back at 30 ps, not rerun) | own check `clock_skew` |
-| clock skew inside each level | | tile 36.0 ps, top 56.6 ps (signoff clocks); port skew tile 19.6 ps, top 29.8 ps | Tile sign-off, Top sign-off |
-| SLVT share | at most 25% of cells | tile 2.5%, top 2.7%, row 2.5% of 216,870 cells | own check `slvt_share` |
+| setup, top | met | +10.3 ps SS (func); every mode and corner met | Top sign-off |
+| hold, top | met | +6.7 ps FF, +14.8 ps SS, func and shift | Top sign-off |
+| tile-to-tile flat timing, full row | met | SS: setup +12.3 ps, hold +20.0 ps; FF: setup +252.6 ps, hold +6.7 ps (tile-to-tile links alone: setup +124.6 ps SS, hold +31.8 ps FF) | own check `flat_timing` |
+| skew across the hierarchy | 100 ps | 97.1 ps SS, 53.4 ps FF over every register and SRAM clock pin of the row | own check `clock_skew` |
+| clock skew inside each level | | tile 36.0 ps, top 79.4 ps (signoff clocks); port skew tile 19.6 ps, **top 54.7 ps against 45.2 ps (fails)** | Tile sign-off, Top sign-off |
+| SLVT share | at most 25% of cells | tile 2.5%, top 2.4%, row 2.5% of 218,387 cells | own check `slvt_share` |
 | facing tile pins | zero offset | 756 of 756 pairs at zero offset | own check `pin_alignment` |
 | utilization, top | 56% at first placement | 55.8% placed (own check) | own check `utilization` |
 | outline, top | at most 99,800 um2 | 98,681 um2 (361.152 x 273.24 um) | Top sign-off (goal) |
 | DRC, LVS | clean | tile: drc and lvs pass; top: drc passes (0), lvs open on the wells item only (tool) | Tile sign-off, Top sign-off |
-| top size | about 16,000 cells | 17,281 placed, 19,140 routed (649 of them hold buffers) | closure run |
+| top size | about 16,000 cells | 17,281 placed, 20,657 routed (2,164 of them hold buffers, 1,500 at SRAM inputs) | second closure run |
 | input delay, ADC codes | 362 ps | in the SDC, held by `signoff` sdc and `--early` | Top sign-off, CI |
 | output delay, test bits | 362 ps | in the SDC | Top sign-off, CI |
 | output delay, decimator | 407 ps | in the SDC | Top sign-off, CI |
@@ -58,14 +69,14 @@ setup and 8 ps hold uncertainty and 5% derates; hold is also at FF.
 | static IR drop | 2% top, 1% tile | top 1.55% (10.8 mV, estimate: typical-only SRAM power), tile 0.42% (2.9 mV) | Top sign-off, Tile sign-off |
 | utilization, tile | 62% at first placement | 62.3% placed (3,056 um2 of cells and taps in a 4,909 um2 core), 65.6% routed | own check `utilization`, Tile sign-off |
 | outline, tile | at most 5,360 um2 | 5,255 um2 (38.016 x 138.24 um) | Tile sign-off (goal) |
-| tile size | about 22,000 cells | 23,262 placed, 24,703 routed | closure run |
+| tile size | about 22,000 cells | 23,262 placed, 24,703 routed | second closure run |
 
 ## Sizes
 
 | level | die | core | cells, final | cell area, final |
 |---|---|---|---|---|
 | `dcf_tile` | 38.016 x 138.24 um | 36.072 x 136.08 um (4,909 um2) | 24,703 | 3,181 um2 |
-| `recorder_dcf` | 361.152 x 273.24 um | 358.992 x 271.08 um (97,316 um2, 92,299 um2 less the seven tile channels) | 19,140 top cells, 8 tiles, 6 SRAMs | 2,803 um2 of top cells, 42,042 um2 of tiles, 6,671 um2 of SRAMs |
+| `recorder_dcf` | 361.152 x 273.24 um | 358.992 x 271.08 um (97,316 um2, 92,299 um2 less the seven tile channels) | 20,657 top cells, 8 tiles, 6 SRAMs | 2,918 um2 of top cells, 42,042 um2 of tiles, 6,671 um2 of SRAMs |
 
 The tiles stand on a 43.2 um pitch with 5.184 um channels. The SRAM logic
 channels are 12.224, 12.224 and 8.920 um wide.
@@ -73,12 +84,12 @@ channels are 12.224, 12.224 and 8.920 um wide.
 ## Release
 
 Release 1.0 is not made. Its bar is a `make signoff` from a fresh clone that
-runs through, and the closure run did not (see above); the scripts that it
-took changed after it (`-j1` in the flows, the ECO's fallback to the whole
-reroute, the scan order script's walk and source check, the SRAM clock lead
-back at 30 ps). The hand-off views of the closure run's databases were written by
-`make handoff` (18 views, each read back) and are described in `doc/integration.rst`;
-they are not a release.
+runs through and signs off both levels, and the second closure run did
+neither: its top ECO stopped the run (since fixed in `5fed002`), and the top
+fails port skew. The hand-off views of the second closure run's final
+databases were written by `make handoff` and read back (`runs/closure_run2.rst`,
+section Hand-off), and are described in `doc/integration.rst`. They are not
+a release.
 
 ## Running
 
@@ -89,7 +100,7 @@ supplies, floorplan, pins and scan chains), the top's synthesis, and
 `signoff run --early` on both levels.
 
 `make signoff` rebuilds both levels from synthesis to GDS (`make layout`,
-with the tile's ECO stage and the top's incremental ECO), runs `signoff run`
+with the ECO stages of both levels), runs `signoff run`
 on each with `--record` (the tile's beside the top's layout), runs the own
 checks (`make checks`) beside the top's sign-off, and writes the hand-off
 views (`make handoff`: GDS with the tile merged in, LEF, SS and FF Liberty,
@@ -142,13 +153,21 @@ from the model's bias measurement (`runs/review_changes.rst`).
   `checks/tile_layout.py` shows that the tile in the top's GDS is exactly the
   layout that the tile's sign-off passed. It is listed in `signoff/pending`
   as a fault of the command.
-- The top's ECO is incremental only in part. On the taller outline its
-  detailed route stopped twice with DRT-1231 (a pin without an access point
-  on a net that the repair had not touched), so the stage falls back to
-  rerouting the nets near the changed cells and then every net. The closure
-  run used the whole reroute (`runs/top_eco_incremental.rst`).
+- The top fails port skew at SS: 54.7 ps against 45.2 ps, from one feeder
+  port register (`u_feeder.history_stage1[26]`) on a clock leaf 28 ps later
+  than the other feeder port registers. It met the limit (29.8 ps) in the
+  first closure run, whose SRAM clock lead was 65 ps. Listed in
+  `signoff/pending`.
+- The SRAM clock lead trades hold buffers against the hierarchy's skew. At
+  65 ps the SRAM inputs needed 9 hold buffers and the skew was 175.5 ps; at
+  30 ps they need 1,500 and the skew is 97.1 ps against 100 ps. No lead in
+  between has been tried.
+- The top's ECO routes every net again. Its partial reroute
+  (`ECO_INCREMENTAL=1`) stopped with DRT-1231 on an untouched scan enable
+  pin in every run on the taller outline (`runs/top_eco_incremental.rst`,
+  `runs/closure_run2.rst`), so a metal-only ECO has no working route stage.
 - `make signoff` has not yet run through from a fresh clone in one piece
-  (`runs/closure_run.rst`).
+  (`runs/closure_run.rst`, `runs/closure_run2.rst`).
 - The tile's mutant score is 26 of 30 (bar 85%). The survivors are clock-gate
   enables of delay stages past the strap's tap, the block update's gate in
   tiles 0 to 6 and reset values that only resets shorter than the specified
