@@ -305,10 +305,18 @@ A new miss is port skew at SS: one feeder port register,
 mean of the 77 port registers, against 45.2 ps. It is on the leaf
 ``clknet_2_3__leaf_clk_tap_4_flops`` and arrives 28 ps after every other
 feeder port register (450.7 ps at most). In the first closure run it arrived
-at 449.3 ps and port skew was 29.8 ps. The tap ``clk_tap_4_flops`` also
-drives the chain that clocks the four residual SRAMs at the 30 ps lead. The
-cause has not been traced further, and the item stands in
-``signoff/pending``.
+at 449.3 ps and port skew was 29.8 ps. The leaf belongs to the tap
+``clk_tap_4_flops``, whose buffer ends the tap's chain of BUFx2 latency
+delay buffers (``clk_tap_4_flops_delay5724`` to ``5820``). After the balance,
+the SRAM clock placement hung four of the six SRAM clock buffers on that
+chain's nets, since with a 30 ps lead their best arrival lay part-way along
+it. The tap's latest registers now arrive about 46 ps after the tiles'
+mean, the core port's ``chain_return`` registers among them (the row's
+latest, 476.4 ps), and a feeder port register that the tree builder
+clustered with them misses port skew. The added load on the chain is the
+likely cause, which no run has shown yet. Rebalancing the taps after the SRAM
+clocks are hung, or feeding the SRAM buffers from a net of their own, is the
+next step, and it would also leave the row's skew more room.
 
 The lvs wells item was tried again and still fails the same way (2,016
 n-wells, 252 a tile, all inside the tile outlines). The command's ASAP7
