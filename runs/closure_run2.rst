@@ -95,7 +95,8 @@ Stage times
      - 3.5 min
 
 The tile's stages gave the first closure run's figures line for line, and so
-did the top's up to its tree, except where the SRAM clock lead changed them.
+did the top's placement and its tap balance. From the SRAM clock placement
+on, the top's figures differ, because the lead is 30 ps instead of 65 ps.
 
 Tile
 ----
