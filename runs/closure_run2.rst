@@ -314,8 +314,12 @@ chain's nets, since with a 30 ps lead their best arrival lay part-way along
 it. The tap's latest registers now arrive about 46 ps after the tiles'
 mean, the core port's ``chain_return`` registers among them (the row's
 latest, 476.4 ps), and a feeder port register that the tree builder
-clustered with them misses port skew. The added load on the chain is the
-likely cause, which no run has shown yet. Rebalancing the taps after the SRAM
+clustered with them misses port skew. The tap balance was the same in both
+closure runs, line for line. In the first, two SRAM clock buffers hung on the
+chain's first net (``clk_tap_4_flops_chain_net5716``). In this one, two hang
+on ``chain_net5718`` and two on ``chain_net5812``, the net whose BUFx2 also
+drives the tap's own buffer. The added load on the chain is the likely
+cause, which no run has shown yet. Rebalancing the taps after the SRAM
 clocks are hung, or feeding the SRAM buffers from a net of their own, is the
 next step, and it would also leave the row's skew more room.
 
