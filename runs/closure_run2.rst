@@ -318,10 +318,8 @@ clustered with them misses port skew. The tap balance was the same in both
 closure runs, line for line. In the first, two SRAM clock buffers hung on the
 chain's first net (``clk_tap_4_flops_chain_net5716``). In this one, two hang
 on ``chain_net5718`` and two on ``chain_net5812``, the net whose BUFx2 also
-drives the tap's own buffer. The added load on the chain is the likely
-cause, which no run has shown yet. Rebalancing the taps after the SRAM
-clocks are hung, or feeding the SRAM buffers from a net of their own, is the
-next step, and it would also leave the row's skew more room.
+drives the tap's own buffer. The added load on the chain is the cause,
+as the test in section SRAM clock chains of their own shows.
 
 The lvs wells item was tried again and still fails the same way (2,016
 n-wells, 252 a tile, all inside the tile outlines). The command's ASAP7
@@ -386,6 +384,53 @@ Pictures
 first closure run. ``runs/recorder_dcf_route.png`` is the top after this
 run's ECO.
 
+SRAM clock chains of their own
+------------------------------
+
+After the run, the SRAM clock buffers were taken off the taps' balanced
+chains. Each SRAM clock buffer now hangs on its column's feed, behind
+BUFx2 delay buffers of its own, which are added one at a time until the SRAM
+clock pin is within half a step of its goal (30 ps ahead of its input
+registers at FF). The tree stage was run with this script on a copy of this
+run's placed database, and both tree databases were read in one session
+with placement parasitics and no derates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, tree stage
+     - SRAM buffers on the tap chains (this run)
+     - SRAM buffers on chains of their own
+   * - top registers at SS
+     - 451.4 to 537.4 ps
+     - 451.5 to 486.1 ps
+   * - SRAM clock pins at SS
+     - 419.3 to 479.2 ps
+     - 393.4 to 407.1 ps
+   * - ``u_feeder.history_stage1[26]`` at SS
+     - 537.4 ps
+     - 483.0 ps
+   * - ``u_core_port.chain_return[4]`` at SS
+     - 535.6 ps
+     - 481.2 ps
+   * - feeder port registers at SS
+     - 458.6 to 537.4 ps
+     - 458.6 to 483.0 ps
+   * - hold buffers after the tree (func, shift)
+     - 1,804, 11
+     - 1,079, 21
+
+With the chain left alone, the late tap's registers moved 54 ps earlier at SS
+and the register spread fell from 86 to 35 ps, which shows that the SRAM
+buffers' load on the chain made them late. The SRAM clock pins now arrive 44
+to 58 ps ahead of the earliest register at SS instead of up to 32 ps. The
+spread over the top's registers and SRAM clock pins together still fell, from
+118.1 to 92.7 ps at this stage (97.1 ps over the whole row after routing in
+this run), but the row's skew must be read again after routing. Each SRAM takes three or four
+delay buffers. The tree stage was run twice with the same result. Nothing
+after the tree stage has been run with this script, so the port skew row
+stays in ``signoff/pending``.
+
 What was not run
 ----------------
 
@@ -394,8 +439,8 @@ What was not run
   run afterwards with ``make`` targets in the same build folder.
 - The partial reroute did not finish in any run on this outline, so no ECO
   on this top has routed only the changed nets.
-- The port skew miss was not repaired, and the SRAM lead was not tried at a
-  value between 30 and 65 ps.
+- The port skew fix (SRAM clock chains of their own) ran through the tree
+  stage only. The SRAM lead was not tried at a value between 30 and 65 ps.
 
 Hand-off
 --------

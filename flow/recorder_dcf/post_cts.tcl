@@ -34,21 +34,6 @@ proc clock_sinks {net {stop_at_gates 0}} {
   return $found
 }
 
-# The nets of a tree below a net, through its buffers but not through clock gates. The tree builder's
-# dummy loads drive no net.
-proc tree_nets {net} {
-  set found [list $net]
-  foreach iterm [$net getITerms] {
-    if {[string match BUF* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
-      set next [[[$iterm getInst] findITerm Y] getNet]
-      if {$next ne "NULL"} {
-        lappend found {*}[tree_nets $next]
-      }
-    }
-  }
-  return $found
-}
-
 proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
@@ -261,15 +246,14 @@ for {set round 1} {$round <= 5} {incr round} {
 }
 
 # SRAM CLOCK PINS
-# Each SRAM clock pin gets a buffer of its own beside it on the register tree of its column. The
-# macro's inputs need 50 ps of hold in its typical-only view, so the buffer hangs on the tree net
-# whose arrival puts the macro's clock the lead below ahead of the registers that drive its inputs, at
-# the fast corner. The read path has over 500 ps to spare, which the lead comes out of. A lead of 65 ps
-# took the macros' hold buffers from 1,000 to 25 at the tree, but the closure run then read the SRAM
-# clock pins 120 to 176 ps ahead of the latest registers at SS, against the 100 ps of skew that the
-# whole hierarchy may have, so the lead stays at 30 ps.
+# Each SRAM clock pin gets a buffer of its own beside it, fed from its column's feed through delay
+# buffers of its own. The macro's inputs need 50 ps of hold in its typical-only view, so the delay puts
+# the macro's clock the lead below ahead of the registers that drive its inputs, at the fast corner.
+# The read path has over 500 ps to spare, which the lead comes out of. A lead of 65 ps took the
+# macros' hold buffers from 1,000 to 25 at the tree, but the closure run then read the SRAM clock pins
+# 120 to 176 ps ahead of the latest registers at SS, against the 100 ps of skew that the whole
+# hierarchy may have, so the lead stays at 30 ps.
 set sram_lead 30.0
-set sram_buffer_delay 28.0
 
 # The registers behind a pin, through inverters and buffers.
 proc driving_register {iterm} {
@@ -309,7 +293,8 @@ foreach inst [$block getInsts] {
   }
   set goal [expr {[mean [lmap iterm [lsort -unique $registers] {fast_arrival $iterm}]] - $sram_lead}]
 
-  # Candidates are the nets of the nearest column's tree, its tap chain and its feed.
+  # Hung on a net of the tap's balanced chain, the SRAM buffers' load made the tap's registers late,
+  # up to 46 ps after the tiles' at SS, so the chain is left alone.
   lassign [$clock_pin getAvgXY] -> x y
   set distances {}
   foreach tap $taps {
@@ -319,20 +304,12 @@ foreach inst [$block getInsts] {
     }
   }
   set tap [lindex [lsort -real -index 0 $distances] 0 1]
-  set candidates [tree_nets $tap]
-  foreach delay [chain $tap] {
-    lappend candidates [[$delay findITerm A] getNet] [[$delay findITerm Y] getNet]
+  set delays [chain $tap]
+  set head [expr {[llength $delays] ? [[lindex $delays 0] findITerm A] : [[[$tap getFirstOutput] getInst] findITerm A]}]
+  set parent [feed_above $head]
+  if {$parent eq "NULL"} {
+    set parent [$head getNet]
   }
-  set best {}
-  foreach net [lsort -unique $candidates] {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set error [expr {abs([fast_arrival $driver] + $sram_buffer_delay - $goal)}]
-    if {$best eq {} || $error < [lindex $best 0]} {
-      set best [list $error $net]
-    }
-  }
-  set parent [lindex $best 1]
 
   set net [odb::dbNet_create $block clk_sram_$sram_index]
   $net setSigType CLOCK
@@ -342,8 +319,25 @@ foreach inst [$block getInsts] {
   $clock_pin connect $net
   $buffer setLocation [expr {$x - [$clock_master getWidth] / 2}] [expr {$y - [$clock_master getHeight] / 2}]
   $buffer setPlacementStatus PLACED
-  utl::info FLW 963 [format "%s/clk on %s, aimed %.1f ps ahead of %d input registers at %.1f ps fast." \
-    [$inst getName] [$parent getName] $sram_lead [llength [lsort -unique $registers]] [expr {$goal + $sram_lead}]]
+
+  # Delay buffers go in ahead of the SRAM's buffer until its clock pin is within half a step of the goal.
+  estimate_parasitics -placement
+  set arrival [fast_arrival $clock_pin]
+  set step 8.0
+  set added 0
+  while {$goal - $arrival > $step / 2 && $added < 20} {
+    set input [$buffer findITerm A]
+    insert_buffer -net [[$input getNet] getName] -load_pins [list [pin_name $input]] \
+      -buffer_cell [$delay_master getName] -location [list [microns $x] [microns $y]] \
+      -buffer_name clk_sram_${sram_index}_delay -net_name clk_sram_${sram_index}_chain_net
+    estimate_parasitics -placement
+    set later [fast_arrival $clock_pin]
+    set step [expr {max(1.0, $later - $arrival)}]
+    set arrival $later
+    incr added
+  }
+  utl::info FLW 963 [format "%s/clk on %s behind %d delay buffers at %.1f ps fast, aimed %.1f ps ahead of %d input registers at %.1f ps fast." \
+    [$inst getName] [$parent getName] $added $arrival $sram_lead [llength [lsort -unique $registers]] [expr {$goal + $sram_lead}]]
   incr sram_index
 }
 detailed_placement

@@ -89,7 +89,9 @@ neither: its top ECO stopped the run (since fixed in `5fed002`), and the top
 fails port skew. The hand-off views of the second closure run's final
 databases were written by `make handoff` and read back (`runs/closure_run2.rst`,
 section Hand-off), and are described in `doc/integration.rst`. They are not
-a release.
+a release. Since that run the SRAM clock buffers have delay chains of their
+own in the top's tree stage, so the next `make signoff` builds a different
+top clock tree.
 
 ## Running
 
@@ -156,8 +158,11 @@ from the model's bias measurement (`runs/review_changes.rst`).
 - The top fails port skew at SS: 54.7 ps against 45.2 ps, from one feeder
   port register (`u_feeder.history_stage1[26]`) on a clock leaf 28 ps later
   than the other feeder port registers. It met the limit (29.8 ps) in the
-  first closure run, whose SRAM clock lead was 65 ps. Listed in
-  `signoff/pending`.
+  first closure run, whose SRAM clock lead was 65 ps. The SRAM clock
+  buffers had loaded that leaf's latency chain. They now have delay chains
+  of their own, which put the late registers 54 ps earlier at the tree stage
+  (`runs/closure_run2.rst`), but no routed run has used that script yet.
+  Listed in `signoff/pending`.
 - The SRAM clock lead trades hold buffers against the hierarchy's skew. At
   65 ps the SRAM inputs needed 9 hold buffers and the skew was 175.5 ps; at
   30 ps they need 1,500 and the skew is 97.1 ps against 100 ps. No lead in
