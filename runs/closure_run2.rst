@@ -419,6 +419,15 @@ with placement parasitics and no derates:
    * - hold buffers after the tree (func, shift)
      - 1,804, 11
      - 1,079, 21
+   * - hold buffers at global route
+     - 280
+     - 322
+   * - global route: setup at SS, hold at FF and SS
+     - -1.2 ps, +8.7 ps, +10.2 ps
+     - -1.9 ps, +5.9 ps, +24.7 ps
+   * - global route overflow
+     - 0
+     - 0
 
 With the chain left alone, the late tap's registers moved 54 ps earlier at SS
 and the register spread fell from 86 to 35 ps, which shows that the SRAM
@@ -427,9 +436,11 @@ to 58 ps ahead of the earliest register at SS instead of up to 32 ps. The
 spread over the top's registers and SRAM clock pins together still fell, from
 118.1 to 92.7 ps at this stage (97.1 ps over the whole row after routing in
 this run), but the row's skew must be read again after routing. Each SRAM takes three or four
-delay buffers. The tree stage was run twice with the same result. Nothing
-after the tree stage has been run with this script, so the port skew row
-stays in ``signoff/pending``.
+delay buffers. The tree stage was run twice with the same result, and
+global route once after it, where the flow's judge passed the database for
+detailed routing with 1,422 hold buffers in all against 2,095. Nothing after
+global route has been run with this script, so the port skew row stays in
+``signoff/pending``.
 
 What was not run
 ----------------
@@ -439,8 +450,8 @@ What was not run
   run afterwards with ``make`` targets in the same build folder.
 - The partial reroute did not finish in any run on this outline, so no ECO
   on this top has routed only the changed nets.
-- The port skew fix (SRAM clock chains of their own) ran through the tree
-  stage only. The SRAM lead was not tried at a value between 30 and 65 ps.
+- The port skew fix (SRAM clock chains of their own) ran through global
+  route only. The SRAM lead was not tried at a value between 30 and 65 ps.
 
 Hand-off
 --------

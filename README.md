@@ -161,7 +161,8 @@ from the model's bias measurement (`runs/review_changes.rst`).
   first closure run, whose SRAM clock lead was 65 ps. The SRAM clock
   buffers had loaded that leaf's latency chain. They now have delay chains
   of their own, which put the late registers 54 ps earlier at the tree stage
-  (`runs/closure_run2.rst`), but no routed run has used that script yet.
+  (`runs/closure_run2.rst`), but no run past global route has used that
+  script yet.
   Listed in `signoff/pending`.
 - The SRAM clock lead trades hold buffers against the hierarchy's skew. At
   65 ps the SRAM inputs needed 9 hold buffers and the skew was 175.5 ps; at
