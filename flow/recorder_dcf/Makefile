@@ -82,9 +82,9 @@ stream:
 	python3 $(TOP_FLOW)/merge_tile_gds.py $(RESULTS)/6_final.gds $(TILE_VIEWS)/dcf_tile.gds
 
 # The last violations are repaired on the final database, which is then written and streamed again.
-# Only the nets that the repair changed are routed again, and every other wire stays, so one round
-# is enough. The repair times the routed nets from the SPEF of the final stage, which must be newer
-# than the final database.
+# Every signal net is routed again in one round, unless ECO_INCREMENTAL=1 asks for the nets near the
+# changed cells only. The repair times the routed nets from the SPEF of the final stage, which must be
+# newer than the final database.
 eco: $(SEQUENTIAL_VIEWS)
 	$(ORFS) run RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	$(ORFS) do-6_report
