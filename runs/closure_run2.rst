@@ -438,9 +438,34 @@ spread over the top's registers and SRAM clock pins together still fell, from
 this run), but the row's skew must be read again after routing. Each SRAM takes three or four
 delay buffers. The tree stage was run twice with the same result, and
 global route once after it, where the flow's judge passed the database for
-detailed routing with 1,422 hold buffers in all against 2,095. Nothing after
-global route has been run with this script, so the port skew row stays in
-``signoff/pending``.
+detailed routing with 1,422 hold buffers in all against 2,095.
+
+The copy was then routed and taken through the final stage, without its ECO
+and sign-off. The flow's report on it, against this run's routed top before
+its ECO:
+
+.. code-block:: text
+
+   slow setup WNS     7.5 ps, TNS      0.0 ps; hold WNS    12.9 ps, TNS      0.0 ps (func)
+   fast setup WNS   231.2 ps, TNS      0.0 ps; hold WNS   -20.8 ps, TNS   -135.6 ps (func)
+   top cells 19924 (2857 um2, fill, taps and decaps aside), 483 SLVT (2.4%)
+   slow clock: tile pins 212.7 to 217.9 ps, tile registers 426.5 ps on average (insertion 211.9 ps)
+   slow clock: clk flops 424.5 ps on average, 403.0 to 456.3 ps; s_axi_aclk flops 473.1 ps, 470.2 to 475.8 ps; SRAMs 357.2 to 370.3 ps
+   fast clock: clk flops 250.2 ps on average, 237.5 to 264.7 ps; s_axi_aclk flops 263.5 ps, 261.5 to 265.5 ps; SRAMs 213.4 to 224.1 ps
+   hold buffers 1422: 60 scan inputs, 376 + 455 + 38 in the three SRAM channels, 493 other
+
+The ``clk`` registers now span 53 ps at SS instead of 78 ps, with no late
+tap, so port skew should pass. The SRAM clock pins, though, arrive 357 to
+370 ps at SS, 33 to 46 ps ahead of the earliest ``clk`` register, while the
+``s_axi_aclk`` registers arrive up to 475.8 ps. That spreads the row over
+about 119 ps at SS against the hierarchy's 100 ps, by the flow's report (the
+own check was not run on this copy). The SRAM chains are aimed at the fast
+corner only, and a BUFx2 chain gains less delay from FF to SS than the
+registers' tree does. They must also be held to the slow corner, for example
+by adding delay while an SRAM pin is more than about 90 ps ahead of the
+latest register at SS. Until a routed run shows both, the port skew row stays
+in ``signoff/pending``, and the present scripts would fail the own check
+``clock_skew``.
 
 What was not run
 ----------------
@@ -450,8 +475,9 @@ What was not run
   run afterwards with ``make`` targets in the same build folder.
 - The partial reroute did not finish in any run on this outline, so no ECO
   on this top has routed only the changed nets.
-- The port skew fix (SRAM clock chains of their own) ran through global
-  route only. The SRAM lead was not tried at a value between 30 and 65 ps.
+- The port skew fix (SRAM clock chains of their own) was routed on a copy
+  without its ECO and sign-off, and its hierarchy skew was read only from
+  the flow's report. The SRAM lead was not tried at a value between 30 and 65 ps.
 
 Hand-off
 --------

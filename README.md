@@ -161,8 +161,11 @@ from the model's bias measurement (`runs/review_changes.rst`).
   first closure run, whose SRAM clock lead was 65 ps. The SRAM clock
   buffers had loaded that leaf's latency chain. They now have delay chains
   of their own, which put the late registers 54 ps earlier at the tree stage
-  (`runs/closure_run2.rst`), but no run past global route has used that
-  script yet.
+  (`runs/closure_run2.rst`). Routed on a copy, that tree has no late tap, but
+  its SRAM clock pins arrive so early at SS that the row would spread over
+  about 119 ps against the 100 ps limit. The SRAM chains, aimed at the fast
+  corner only, must also be held to the slow corner before the next
+  `make signoff`.
   Listed in `signoff/pending`.
 - The SRAM clock lead trades hold buffers against the hierarchy's skew. At
   65 ps the SRAM inputs needed 9 hold buffers and the skew was 175.5 ps; at
