@@ -169,6 +169,13 @@ proc chain {tap} {
 # corners, with a buffer's delay taken from what the tap's last change did. The first round adds only
 # three quarters of its estimate, at 14 ps a buffer, so that later rounds mostly add.
 set tolerance 15.0
+
+# The placement estimate reads the trunk from the clk port to the feeds slower than extraction does. In
+# a routed copy of the second closure run the tiles' registers came 29 ps earlier at SS and 16 ps at FF
+# than estimated, and the s_axi_aclk registers, whose tree has no trunk, 11 ps earlier at SS and 4 ps
+# later at FF. The s_axi_aclk tap is aimed earlier by the difference.
+set trunk_excess(slow) 19.0
+set trunk_excess(fast) 20.0
 set each [dict create]
 set before [dict create]
 for {set round 1} {$round <= 5} {incr round} {
@@ -191,6 +198,10 @@ for {set round 1} {$round <= 5} {incr round} {
     }
     set missing_slow [expr {$target_slow - $slow}]
     set missing_fast [expr {$target_fast - $fast}]
+    if {$name eq "s_axi_aclk_tap"} {
+      set missing_slow [expr {$missing_slow - $trunk_excess(slow)}]
+      set missing_fast [expr {$missing_fast - $trunk_excess(fast)}]
+    }
     set report [format "  %-18s %+6.1f ps slow, %+6.1f ps fast to the tiles, %2d delay buffers" \
       $name $missing_slow $missing_fast [llength $delays]]
 
@@ -255,6 +266,12 @@ for {set round 1} {$round <= 5} {incr round} {
 # hierarchy may have, so the lead stays at 30 ps.
 set sram_lead 30.0
 
+# The lead at FF comes out larger at SS, and the SRAM clock pins are the row's earliest, so each is also
+# held within a span of the latest clk register at SS, tiles included. In a routed copy of the second
+# closure run extraction put the SRAM clock pins 5 ps further ahead of that register than the placement
+# estimate, so the span here keeps 15 ps from the 100 ps that the hierarchy may spread.
+set sram_span 80.0
+
 # The registers behind a pin, through inverters and buffers.
 proc driving_register {iterm} {
   set net [$iterm getNet]
@@ -276,8 +293,29 @@ proc fast_arrival {iterm} {
   return [get_property [get_pins [pin_name $iterm]] arrival_min_rise]
 }
 
+proc slow_arrival {iterm} {
+  return [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
+}
+
 unset_timing_derate
 estimate_parasitics -placement
+set tile_latest [tile_insertion $::env(TILE_LIB_SLOW) max_clock_tree_path]
+set latest 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] eq "dcf_tile"} {
+    set arrival [expr {[get_property [get_pins "[$inst getName]/clk"] arrival_max_rise] + $tile_latest}]
+  } elseif {[$master findMTerm SI] ne "NULL"} {
+    set pin [get_pins "[$inst getName]/CLK"]
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne "clk"} continue
+    set arrival [get_property $pin arrival_max_rise]
+  } else {
+    continue
+  }
+  set latest [expr {max($latest, $arrival)}]
+}
+utl::info FLW 968 [format "Latest clk register at %.1f ps slow, tiles included." $latest]
 set sram_index 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -320,24 +358,28 @@ foreach inst [$block getInsts] {
   $buffer setLocation [expr {$x - [$clock_master getWidth] / 2}] [expr {$y - [$clock_master getHeight] / 2}]
   $buffer setPlacementStatus PLACED
 
-  # Delay buffers go in ahead of the SRAM's buffer until its clock pin is within half a step of the goal.
+  # Delay buffers go in ahead of the SRAM's buffer until its clock pin is within half a step of the goal
+  # at FF and within the span at SS. Each is legalized before the pin is measured, since the buffers stand
+  # on one spot until then, and spreading them added up to 13 ps at SS.
+  detailed_placement
   estimate_parasitics -placement
   set arrival [fast_arrival $clock_pin]
   set step 8.0
   set added 0
-  while {$goal - $arrival > $step / 2 && $added < 20} {
+  while {($goal - $arrival > $step / 2 || $latest - [slow_arrival $clock_pin] > $sram_span) && $added < 20} {
     set input [$buffer findITerm A]
     insert_buffer -net [[$input getNet] getName] -load_pins [list [pin_name $input]] \
       -buffer_cell [$delay_master getName] -location [list [microns $x] [microns $y]] \
       -buffer_name clk_sram_${sram_index}_delay -net_name clk_sram_${sram_index}_chain_net
+    detailed_placement
     estimate_parasitics -placement
     set later [fast_arrival $clock_pin]
     set step [expr {max(1.0, $later - $arrival)}]
     set arrival $later
     incr added
   }
-  utl::info FLW 963 [format "%s/clk on %s behind %d delay buffers at %.1f ps fast, aimed %.1f ps ahead of %d input registers at %.1f ps fast." \
-    [$inst getName] [$parent getName] $added $arrival $sram_lead [llength [lsort -unique $registers]] [expr {$goal + $sram_lead}]]
+  utl::info FLW 963 [format "%s/clk on %s behind %d delay buffers at %.1f ps fast and %.1f ps slow, aimed %.1f ps ahead of %d input registers at %.1f ps fast." \
+    [$inst getName] [$parent getName] $added $arrival [slow_arrival $clock_pin] $sram_lead [llength [lsort -unique $registers]] [expr {$goal + $sram_lead}]]
   incr sram_index
 }
 detailed_placement
