@@ -129,3 +129,72 @@ one attempt, and ``ECO_INCREMENTAL=1`` runs the partial reroute as one attempt
 that stops the stage when it fails. The cause of the missing access point
 has not been found, so no ECO on this outline has routed only its changed
 nets.
+
+Blocked pin routed again
+------------------------
+
+The missing access point came with the net that kept its wire: the scan
+enable net ``net6107`` of that flop was not among the nets freed around the
+changed cells. The make target now reruns a stopped partial reroute from the
+final database, up to three attempts, and each new attempt frees the nets of
+the pins that the stopped one named (FLW-0993). It was run on a copy of the
+third closure run's routed top before its ECO, which the flow's report showed
+to be the same database line for line, with ``ECO_INCREMENTAL=1`` on six
+threads:
+
+.. code-block:: text
+
+   [INFO FLW-0982] ECO: 99 cells changed (74 new), 199 nets to route (74 new).
+   [INFO FLW-0989] ECO: destroy_wires_near 2.0 removed the wires of 3166 more nets.
+   [INFO DRT-0199]   Number of violations = 3351.
+   [INFO DRT-0199]   Number of violations = 237.
+   [ERROR DRT-1231] Pin u_calibration.u_calculator.bank\[0\]\[49\]$_SDFF_PN0_/SE does not have access point
+   (second attempt)
+   [INFO FLW-0993] ECO: blocked pin u_calibration.u_calculator.bank\[0\]\[49\]$_SDFF_PN0_/SE, net net6107 routed again.
+   [INFO DRT-0199]   Number of violations = 3362.
+   [INFO DRT-0199]   Number of violations = 237.
+   [INFO DRT-0199]   Number of violations = 159.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO FLW-0986] ECO: 0 routing violations after the detailed route.
+
+Against the whole reroute that the third closure run made on the same
+database (eight threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before the ECO
+     - whole reroute (third closure run)
+     - partial reroute, second attempt (copy)
+   * - func setup, SS
+     - +7.3 ps
+     - +2.6 ps
+     - +12.3 ps
+   * - func hold, FF
+     - -13.6 ps (19 endpoints)
+     - +9.2 ps
+     - +9.6 ps
+   * - func hold, SS
+     - +11.3 ps
+     - +22.3 ps
+     - +23.5 ps
+   * - nets routed again
+     -
+     - every signal net (22,227)
+     - 199 changed, 3,166 near them, 1 blocked
+   * - wall time of the stage's routing sessions
+     -
+     - 33 min
+     - 35 min (stopped) and 41 min
+
+Figures are the flow's own report on its extraction in the ECO session.
+``signoff run --only slack,clocks,electrical,routing,antenna,parasitics,corners``
+on the copy's final database after the partial reroute passed every item that
+it ran (setup +12.3 ps at SS, hold +8.2 ps at FF). Its drc, lvs and the other
+checks were not run, and the copy's GDS is no hand-off.
+The partial reroute ends with 9.7 ps more setup slack than the whole reroute,
+because the unchanged paths keep their wires, but it took more than twice
+as long here, since the first attempt runs until the router meets the pin.
+The release keeps the whole reroute as the default, as the third closure
+run used it.

@@ -84,9 +84,23 @@ stream:
 # The last violations are repaired on the final database, which is then written and streamed again.
 # Every signal net is routed again in one round, unless ECO_INCREMENTAL=1 asks for the nets near the
 # changed cells only. The repair times the routed nets from the SPEF of the final stage, which must be
-# newer than the final database.
+# newer than the final database. A partial reroute that stops with DRT-1231 is run again from the final
+# database, up to three attempts, with the pins that it named listed for their nets to be routed again.
+ECO_LOG := $(WORK)/logs/asap7/recorder_dcf/base/6_eco.log
+BLOCKED_PINS := $(RESULTS)/6_eco_blocked_pins.txt
+
 eco: $(SEQUENTIAL_VIEWS)
+ifeq ($(ECO_INCREMENTAL),1)
+	rm -f $(BLOCKED_PINS)
+	for attempt in 1 2 3; do \
+	  $(ORFS) run RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=6_eco && break; \
+	  grep -q 'DRT-1231' $(ECO_LOG) && [ $$attempt -lt 3 ] || exit 1; \
+	  sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(ECO_LOG) >> $(BLOCKED_PINS); \
+	  cp $(ECO_LOG) $(WORK)/logs/asap7/recorder_dcf/base/6_eco_attempt_$$attempt.log; \
+	done
+else
 	$(ORFS) run RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=6_eco
+endif
 	$(ORFS) do-6_report
 	$(MAKE) -f $(TOP_FLOW)/Makefile stream
 	$(MAKE) -f $(TOP_FLOW)/Makefile report

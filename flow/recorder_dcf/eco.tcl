@@ -239,6 +239,27 @@ if {[info exists ::env(ECO_INCREMENTAL)] && $::env(ECO_INCREMENTAL) eq "1"} {
 }
 set destroyed [{*}$attempt]
 utl::info FLW 989 "ECO: $attempt removed the wires of $destroyed more nets."
+
+# BLOCKED PINS
+# A partial reroute can stop with DRT-1231 on a pin of a net that kept its wire. The make target then
+# lists that pin and runs the stage again, and the pin's net loses its wire as well.
+set blocked_file $::env(RESULTS_DIR)/6_eco_blocked_pins.txt
+if {$attempt ne "destroy_all_wires" && [file exists $blocked_file]} {
+  set file [open $blocked_file]
+  set names [lsort -unique [split [string trim [read $file]] "\n"]]
+  close $file
+  foreach name $names {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      utl::error FLW 992 "ECO: blocked pin $name is not in the database."
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    utl::info FLW 993 "ECO: blocked pin $name, net [$net getName] routed again."
+  }
+}
 if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
     -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1} message]} {
   utl::error FLW 991 "ECO: the detailed route stopped with $message."
