@@ -213,9 +213,26 @@ trunk in the feeder band reaches them with equal wire: 86.4 um to the two
 branch points, 43.2 um to the four, and 21.6 um to each pin, 151.2 um of
 run for every tile plus the same drop to the row. The strip's register tree
 and the ``s_axi_aclk`` tree are matched to the trunk plus the tile's own
-insertion delay at SS and FF (design review, R3), and the SRAM clock pins hang
-on the register tree. Those steps belong to clock tree synthesis, which this
-placement flow does not yet run.
+insertion delay at SS and FF (design review, R3).
+
+The tree stage builds this in a hook after the tree builder
+(``flow/recorder_dcf/post_cts.tcl``). Each tap of the strip gets a chain of
+BUFx2 delay buffers ahead of its own buffer, sized in up to five rounds so
+that its mean register arrival meets the tiles' within 15 ps at both corners
+on placement estimates. The ``s_axi_aclk`` tap is aimed 19 ps (SS) and 20 ps
+(FF) earlier than that, because its tree has no trunk. On a routed copy of
+the second closure run's top, extraction put the tiles' registers 19 ps (SS)
+and 20 ps (FF) earlier than the placement estimate, relative to the
+``s_axi_aclk`` registers.
+
+Each SRAM clock pin gets a BUFx12 beside it, fed from its column's feed
+through BUFx2 delay buffers of its own. The delay is added until the pin is
+30 ps ahead of the macro's input registers at FF, since the typical-only
+view asks 50 ps of hold at every input, and until it is no more than 80 ps
+ahead of the latest ``clk`` register at SS. The second bound keeps the row's
+arrivals within the 100 ps that the hierarchy may spread, because the SRAM
+pins are the row's earliest. Where the two bounds disagree, the SS bound
+wins, and the SRAM inputs get more hold buffers.
 
 Power
 -----

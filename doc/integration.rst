@@ -79,39 +79,39 @@ tall. The exact position of every bit is in the hand-off LEF.
      - 83
      - x from 39.564 to 114.636, west of the SRAM group, beside the feeder's
        port registers
-     - Second closure run
+     - Third closure run
    * - south
      - M5
      - ``scan_in``, ``scan_out`` bits ``4k`` to ``4k+3``
      - 8 per tile
      - x from 11.340 + 43.2 k to 47.340 + 43.2 k, below tile ``k``
-     - Second closure run
+     - Third closure run
    * - south
      - M5
      - ``clk``
      - 1
      - x = 186.972, centre of the logic channel between residual SRAMs 2
        and 3
-     - Second closure run
+     - Third closure run
    * - north
      - M5
      - ``dec_data`` bits ``16k`` to ``16k+15``
      - 16 per tile
      - x from 19.884 + 43.2 k to 37.452 + 43.2 k, above tile ``k``
-     - Second closure run
+     - Third closure run
    * - north
      - M5
      - ``dec_valid``
      - 1
      - x = 38.508, above tile 0
-     - Second closure run
+     - Third closure run
    * - east
      - M4
      - ``s_axi_aclk``, ``s_axi_aresetn`` and every other ``s_axi_*`` port
      - 116
      - y from 1.164 to 99.852 um, ``s_axi_aclk``
        at y = 78.252 um, all below the tile row (y < 129.6)
-     - Second closure run
+     - Third closure run
    * - over the block
      - M9
      - ``VDD``, ``VSS``
@@ -172,25 +172,29 @@ at about the same time.
      - FF
      - run
    * - mean arrival at the registers, from the ``clk`` port
-     - 431.5 ps (tile registers 430.5 ps)
-     - 255.2 ps (tile registers 266.4 ps)
-     - second closure run
+     - 423.8 ps (tile registers 426.1 ps)
+     - 249.7 ps (tile registers 262.9 ps)
+     - third closure run
    * - arrival at the ``s_axi_aclk`` registers, from their port
-     - 467.3 to 473.0 ps
-     - 259.0 to 263.2 ps
-     - second closure run
+     - 428.8 to 434.3 ps
+     - 238.2 to 242.4 ps
+     - third closure run
+   * - arrival at the SRAM clock pins
+     - 367.1 to 396.2 ps
+     - 221.1 to 236.7 ps
+     - third closure run
    * - skew over every register and SRAM clock pin of the row (limit 100 ps)
-     - 97.1 ps
-     - 53.4 ps
-     - own checks, second closure run
+     - 86.4 ps
+     - 55.9 ps
+     - own checks, third closure run
 
-Over both modes, the worst setup slack is +10.3 ps at SS and the
-worst hold slack +6.7 ps at FF (Top sign-off, second closure run). The SRAM
-clock pins are placed 30 ps ahead of their input registers at FF, and the
-earliest of them sets the row's skew at SS. A lead of 65 ps in the first
-closure run spread the row's arrivals over 175.5 ps. The port skew of the
-``clk`` port registers is 54.7 ps at SS in the second closure run, above
-the 45.2 ps that sign-off allows (see the list of what is not signed off).
+Over both modes, the worst setup slack is +2.6 ps at SS and the worst hold
+slack +8.7 ps at FF (Top sign-off, third closure run). The SRAM clock pins
+are the row's earliest. Each is placed ahead of its input registers at FF
+and no more than 80 ps ahead of the latest ``clk`` register at SS on the
+tree stage's estimates, and the SS bound sets the row's skew. The port skew
+of the ``clk`` port registers is 13.1 ps at SS, against the 45.2 ps that
+sign-off allows (Top sign-off, third closure run).
 
 Port budgets
 ------------
@@ -338,11 +342,11 @@ is on a chain. In ``func`` both pins must be held at 0.
    * - ``scan_in[4k+j]`` to ``scan_out[4k+j]``, ``j`` = 0 to 3
      - tile ``k``
      - 562
-     - second closure run (2,248 scan flops a tile)
+     - third closure run (2,248 scan flops a tile)
    * - ``scan_in[35:32]`` to ``scan_out[35:32]``
      - top logic
      - 811, 813, 811 and 811
-     - own checks, second closure run
+     - own checks, third closure run
 
 The kit's scan flip-flop has only an inverting output, so a chain with an odd
 number of flip-flops delivers its data inverted at ``scan_out``. The tile
@@ -362,7 +366,7 @@ bumps on each rail, and the nearest bumps of one rail are 56.6 um apart.
 ``flow/recorder_dcf/bumps.tcl`` computes the array from the outline and
 writes a feed point wherever a rail's M9 and M8 straps cross under one of its
 pads, 60 on VDD and 52 on VSS
-(Second closure run).
+(Third closure run).
 
 .. list-table::
    :header-rows: 1
@@ -409,12 +413,12 @@ the 0.7 V supply of the typical corner, at which the drop is analysed.
      - 2%
      - 14 mV
      - 1.55% (10.8 mV)
-     - Top sign-off, second closure run
+     - Top sign-off, third closure run
    * - tile, M6 pins to the cells
      - 1%
      - 7 mV
      - 0.42% (2.9 mV)
-     - Tile sign-off, second closure run
+     - Tile sign-off, third closure run
    * - whole block, each rail
      - 3%
      - 21 mV
@@ -444,13 +448,13 @@ corner (0.7 V, 25 C), with the activity of the bench's sustained workload
      - run
    * - one block
      - 129.3 mW
-     - Top sign-off, second closure run
+     - Top sign-off, third closure run
    * - of which the eight tiles and six SRAMs
      - 123.2 mW
-     - Top sign-off, second closure run
+     - Top sign-off, third closure run
    * - one tile
-     - 11.44
-     - Tile sign-off, second closure run
+     - 11.44 mW
+     - Tile sign-off, third closure run
 
 Four copies draw four times the first row. These figures are estimates for
 two reasons:
@@ -495,15 +499,15 @@ Not signed off
    * - ``dcf_tile``
      - SIGNOFF PASS
      - none
-     - Tile sign-off, second closure run
+     - Tile sign-off, third closure run
    * - ``recorder_dcf``
-     - SIGNOFF FAIL
-     - port skew of the ``clk`` port registers at SS, 54.7 ps against 45.2 ps (one feeder port register on a late clock leaf); lvs wells item (fault of the command)
-     - Top sign-off, second closure run
+     - SIGNOFF OPEN
+     - lvs wells item (fault of the command)
+     - Top sign-off, third closure run
 
 Tile utilization at placement is 62.3% against the
 specification's 62%, and the top's is 55.8% against 56%
-(own checks, second closure run).
+(own checks, third closure run).
 
 These items stand whatever the verdicts:
 
@@ -517,6 +521,9 @@ These items stand whatever the verdicts:
 - The tile's mutant score is 26 of 30, just above its bar of 85%. The
   survivors change only registers that no port reads while the strap is
   fixed, or show only with resets shorter than the specified four cycles.
+- Setup at SS is met with +2.6 ps on one path inside the calibration
+  engine (``u_calibration.phase[0]`` to ``u_calibration.window_data[0]``),
+  and the next worst path has +10.2 ps (Top sign-off, third closure run).
 - Every path to or from an SRAM is timed on the kit's typical-only view with
   a 10% derate, so its slack is an estimate, and so are the power and drop
   figures above.

@@ -298,3 +298,69 @@ are the flow's report, which signoff confirmed for the final database.
      - 0 router violations, drc passed
      - 20,657 top cells
      - 2,918 um2 of top cells
+   * - Top tree with SRAM clock chains of their own (``7cab8a7``), routed copy of the second closure run's placed top (``runs/closure_run3.rst``)
+     - recorder_dcf
+     - 12
+     - routed, no ECO
+     - +7.5
+     - 0
+     - -20.8 ps at FF
+     - none
+     - 0 router violations
+     - 19,924 top cells
+     - not measured
+   * - Top tree with the ``s_axi_aclk`` aim and the SRAM span (``0530a78``), routed copy
+     - recorder_dcf
+     - 12
+     - routed, no ECO
+     - +7.3
+     - 0
+     - -13.6 ps at FF, 19 endpoints
+     - none
+     - 0 router violations
+     - 20,681 top cells
+     - 2,912 um2 of top cells
+   * - Third closure run, tile (``runs/closure_run3.rst``)
+     - dcf_tile
+     - 12
+     - GDS, full signoff run (SIGNOFF PASS)
+     - +19.5
+     - 0
+     - +9.2 ps at FF
+     - none
+     - 0 router violations, drc passed
+     - 23,262 placed, 24,703 routed
+     - 3,181 um2, 62.3% placed, 65.6% routed
+   * - Third closure run, top, routed before the ECO
+     - recorder_dcf
+     - 12
+     - routed
+     - +7.3
+     - 0
+     - -13.6 ps at FF, 19 endpoints
+     - none
+     - 0 router violations
+     - 17,281 placed, 20,681 routed
+     - 2,745 um2 of top cells with taps placed, 55.8%
+   * - Third closure run, top, final after the ECO (whole reroute); release 1.0
+     - recorder_dcf
+     - 12
+     - GDS, full signoff run (SIGNOFF OPEN: lvs wells, tool row)
+     - +2.6
+     - 0
+     - +8.7 ps at FF
+     - none
+     - 0 router violations, drc passed
+     - 20,755 top cells
+     - 2,925 um2 of top cells
+   * - Top ECO, partial reroute with the blocked pin's net freed, copy of the third closure run's routed top (``runs/top_eco_incremental.rst``)
+     - recorder_dcf
+     - 12
+     - ECO routed (second attempt), signoff slack, clocks, electrical, routing, parasitics, corners passed
+     - +12.3
+     - 0
+     - +8.2 ps at FF
+     - none
+     - 0 router violations
+     - not counted
+     - not measured

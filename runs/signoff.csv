@@ -17,16 +17,16 @@ dcf_tile,wire_length_um,95285.6
 recorder_dcf,bench_cycles,2550
 recorder_dcf,bench_latency_cycles,34
 recorder_dcf,bench_samples_per_cycle,8
-recorder_dcf,cell_area_um2,2917.71
+recorder_dcf,cell_area_um2,2925.08
 recorder_dcf,core_area_um2,97315.6
 recorder_dcf,die_area_um2,98681.2
 recorder_dcf,excepted_endpoints,33
 recorder_dcf,exceptions,11
-recorder_dcf,hold_slack_ns,0.006673
+recorder_dcf,hold_slack_ns,0.008653
 recorder_dcf,max_delays_ns,12.7127
 recorder_dcf,period_ns,0.904224
-recorder_dcf,power_mw,129.267
-recorder_dcf,setup_slack_ns,0.010259
+recorder_dcf,power_mw,129.3
+recorder_dcf,setup_slack_ns,0.002551
 recorder_dcf,synth_cells,16924
 recorder_dcf,timed_endpoints,17732
-recorder_dcf,wire_length_um,218970
+recorder_dcf,wire_length_um,218915

@@ -14,35 +14,25 @@ register file.
 ![Top level after routing and its ECO](runs/recorder_dcf_route.png)
 
 The tile is signed off: `signoff run` on its final database ends with
-`SIGNOFF PASS dcf_tile`. The top is **not signed off**. On the second closure
-run's final database its `signoff run` passes every item but two: port skew
-at SS (54.7 ps against 45.2 ps, one feeder port register on a late clock
-leaf), and the lvs wells item, a fault of the command. Both are listed in
-`signoff/pending`, the wells row with the own check that stands in. Its
-verdict line reads `SIGNOFF FAIL` with equivalence, the RTL check and the
-gate-level bench among the failed checks as well, because their pending rows
-from the first closure run no longer matched a failure. Those rows are
-removed, and a `--only clocks,lvs` run with the new list reads both items as
-open.
-
-The second closure run (`runs/closure_run2.rst`) was not one uninterrupted
-`make signoff` either. Both levels were built from an empty build folder on
-a fresh clone of `9ef5d8b`, and the tile was signed off inside the run. The
-top's ECO stopped it, because two partial reroutes stopped with DRT-1231 and
-the whole reroute after them in the same session ended with 238 markers. The
-ECO was then run again in a session of its own with the whole reroute, which
-is now the stage's default (`5fed002`), and the top's sign-off, the own
-checks and the hand-off followed in the same build folder.
+`SIGNOFF PASS dcf_tile`. The top is **not signed off**. Its `signoff run`
+ends with `SIGNOFF OPEN`, because every check passes but one item of lvs,
+the wells item. That item is a fault of the command, listed in
+`signoff/pending` with the own check that stands in. Both verdicts come from
+the third closure run (`runs/closure_run3.rst`), one uninterrupted
+`make signoff` from a fresh clone that also ran every own check (all pass)
+and wrote the hand-off views. That run is release 1.0.
 
 ## Targets
 
-Figures are from the second closure run (`runs/closure_run2.rst`): both
-levels built by `make signoff` on a fresh clone of commit `9ef5d8b` with an
-empty build folder, the top's ECO run again on its own, and both sign-off
-runs at commit `5fed002`. "Tile sign-off" and "Top sign-off" are its
-`signoff run` on each level's final database, and "own checks" its
-`make checks` on both final databases. Slack is at SS with 27 ps setup and
-8 ps hold uncertainty and 5% derates; hold is also at FF.
+Figures are from the third closure run (`runs/closure_run3.rst`): both levels
+built by `make signoff` on a fresh clone of `42dd308` with an empty build
+folder. The clone was brought to `0530a78` (the top's tree hook) during the
+top's floorplan and to `dd85608` (the pending list) during its detailed
+route, so every stage read the files of `dd85608`.
+"Tile sign-off" and "Top sign-off" are its `signoff run` on each level's
+final database, and "own checks" its `make checks` on both final databases.
+Slack is at SS with 27 ps setup and 8 ps hold uncertainty and 5% derates;
+hold is also at FF.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -51,17 +41,17 @@ runs at commit `5fed002`. "Tile sign-off" and "Top sign-off" are its
 | bit-exact output | against the model | all lanes of every bench run on the RTL, and of every gate-level run on the synthesised and final netlists of both levels | Tile sign-off, Top sign-off |
 | setup, tile | met | +19.5 ps SS (func); every mode and corner met | Tile sign-off |
 | hold, tile | met | +9.2 ps FF, +21.4 ps SS, func and shift | Tile sign-off |
-| setup, top | met | +10.3 ps SS (func); every mode and corner met | Top sign-off |
-| hold, top | met | +6.7 ps FF, +14.8 ps SS, func and shift | Top sign-off |
-| tile-to-tile flat timing, full row | met | SS: setup +12.3 ps, hold +20.0 ps; FF: setup +252.6 ps, hold +6.7 ps (tile-to-tile links alone: setup +124.6 ps SS, hold +31.8 ps FF) | own check `flat_timing` |
-| skew across the hierarchy | 100 ps | 97.1 ps SS, 53.4 ps FF over every register and SRAM clock pin of the row | own check `clock_skew` |
-| clock skew inside each level | | tile 36.0 ps, top 79.4 ps (signoff clocks); port skew tile 19.6 ps, **top 54.7 ps against 45.2 ps (fails)** | Tile sign-off, Top sign-off |
-| SLVT share | at most 25% of cells | tile 2.5%, top 2.4%, row 2.5% of 218,387 cells | own check `slvt_share` |
+| setup, top | met | +2.6 ps SS (func, one path; the next +10.2 ps); every mode and corner met | Top sign-off |
+| hold, top | met | +8.7 ps FF, +22.3 ps SS, func and shift | Top sign-off |
+| tile-to-tile flat timing, full row | met | SS: setup +2.6 ps, hold +26.4 ps; FF: setup +270.2 ps, hold +8.8 ps (tile-to-tile links alone: setup +123.2 ps SS, hold +32.9 ps FF) | own check `flat_timing` |
+| skew across the hierarchy | 100 ps | 86.4 ps SS, 55.9 ps FF over every register and SRAM clock pin of the row | own check `clock_skew` |
+| clock skew inside each level | | tile 36.0 ps, top 53.7 ps (signoff clocks); port skew tile 19.6 ps, top 13.1 ps (limit 45.2 ps) | Tile sign-off, Top sign-off |
+| SLVT share | at most 25% of cells | tile 2.5%, top 2.5%, row 2.5% of 218,485 cells | own check `slvt_share` |
 | facing tile pins | zero offset | 756 of 756 pairs at zero offset | own check `pin_alignment` |
 | utilization, top | 56% at first placement | 55.8% placed (own check) | own check `utilization` |
 | outline, top | at most 99,800 um2 | 98,681 um2 (361.152 x 273.24 um) | Top sign-off (goal) |
 | DRC, LVS | clean | tile: drc and lvs pass; top: drc passes (0), lvs open on the wells item only (tool) | Tile sign-off, Top sign-off |
-| top size | about 16,000 cells | 17,281 placed, 20,657 routed (2,164 of them hold buffers, 1,500 at SRAM inputs) | second closure run |
+| top size | about 16,000 cells | 17,281 placed, 20,755 routed (2,236 of them hold buffers, 1,421 at SRAM inputs) | third closure run |
 | input delay, ADC codes | 362 ps | in the SDC, held by `signoff` sdc and `--early` | Top sign-off, CI |
 | output delay, test bits | 362 ps | in the SDC | Top sign-off, CI |
 | output delay, decimator | 407 ps | in the SDC | Top sign-off, CI |
@@ -69,29 +59,40 @@ runs at commit `5fed002`. "Tile sign-off" and "Top sign-off" are its
 | static IR drop | 2% top, 1% tile | top 1.55% (10.8 mV, estimate: typical-only SRAM power), tile 0.42% (2.9 mV) | Top sign-off, Tile sign-off |
 | utilization, tile | 62% at first placement | 62.3% placed (3,056 um2 of cells and taps in a 4,909 um2 core), 65.6% routed | own check `utilization`, Tile sign-off |
 | outline, tile | at most 5,360 um2 | 5,255 um2 (38.016 x 138.24 um) | Tile sign-off (goal) |
-| tile size | about 22,000 cells | 23,262 placed, 24,703 routed | second closure run |
+| tile size | about 22,000 cells | 23,262 placed, 24,703 routed | third closure run |
 
 ## Sizes
 
 | level | die | core | cells, final | cell area, final |
 |---|---|---|---|---|
 | `dcf_tile` | 38.016 x 138.24 um | 36.072 x 136.08 um (4,909 um2) | 24,703 | 3,181 um2 |
-| `recorder_dcf` | 361.152 x 273.24 um | 358.992 x 271.08 um (97,316 um2, 92,299 um2 less the seven tile channels) | 20,657 top cells, 8 tiles, 6 SRAMs | 2,918 um2 of top cells, 42,042 um2 of tiles, 6,671 um2 of SRAMs |
+| `recorder_dcf` | 361.152 x 273.24 um | 358.992 x 271.08 um (97,316 um2, 92,299 um2 less the seven tile channels) | 20,755 top cells, 8 tiles, 6 SRAMs | 2,925 um2 of top cells, 42,042 um2 of tiles, 6,671 um2 of SRAMs |
 
 The tiles stand on a 43.2 um pitch with 5.184 um channels. The SRAM logic
 channels are 12.224, 12.224 and 8.920 um wide.
 
 ## Release
 
-Release 1.0 is not made. Its bar is a `make signoff` from a fresh clone that
-runs through and signs off both levels, and the second closure run did
-neither: its top ECO stopped the run (since fixed in `5fed002`), and the top
-fails port skew. The hand-off views of the second closure run's final
-databases were written by `make handoff` and read back (`runs/closure_run2.rst`,
-section Hand-off), and are described in `doc/integration.rst`. They are not
-a release. Since that run the SRAM clock buffers have delay chains of their
-own in the top's tree stage, so the next `make signoff` builds a different
-top clock tree.
+Release 1.0 is the third closure run (`runs/closure_run3.rst`): `make
+signoff` on a fresh clone, with the flow files of commit `dd85608`, which ran
+through in 2 h 57 min. The commits after it add records and the retry of the
+optional partial reroute (`ECO_INCREMENTAL=1`), which `make signoff` does not
+run, so they leave what it builds unchanged.
+
+| level | verdict | open rows |
+|---|---|---|
+| `dcf_tile` | `SIGNOFF PASS` | none |
+| `recorder_dcf` | `SIGNOFF OPEN`, not signed off | `recorder_dcf:lvs`, the wells item: 2,016 n-wells inside the eight tile outlines read as reaching no tap, because the command takes taps only from masters that the top instantiates (tool; `checks/tile_layout.py` stands in, PASS) |
+
+Every own check passed on the release databases. Their weakest figures are
+the top's setup slack at SS, +2.6 ps on one path, and the flat row's, which
+is the same path. Both are met, but below the +7.4 ps and +5.2 ps that the
+closure work set out to keep (see Open items).
+
+The views are written by `make handoff` to `build/handoff/` and read back
+there. They are not kept in the repository. The record lists each view of
+this run with its size and the first digits of its sha256, so that a rebuild
+can be compared. `doc/integration.rst` describes them for the chip team.
 
 ## Running
 
@@ -155,28 +156,31 @@ from the model's bias measurement (`runs/review_changes.rst`).
   `checks/tile_layout.py` shows that the tile in the top's GDS is exactly the
   layout that the tile's sign-off passed. It is listed in `signoff/pending`
   as a fault of the command.
-- The top fails port skew at SS: 54.7 ps against 45.2 ps, from one feeder
-  port register (`u_feeder.history_stage1[26]`) on a clock leaf 28 ps later
-  than the other feeder port registers. It met the limit (29.8 ps) in the
-  first closure run, whose SRAM clock lead was 65 ps. The SRAM clock
-  buffers had loaded that leaf's latency chain. They now have delay chains
-  of their own, which put the late registers 54 ps earlier at the tree stage
-  (`runs/closure_run2.rst`). Routed on a copy, that tree has no late tap, but
-  its SRAM clock pins arrive so early at SS that the row would spread over
-  about 119 ps against the 100 ps limit. The SRAM chains, aimed at the fast
-  corner only, must also be held to the slow corner before the next
-  `make signoff`.
-  Listed in `signoff/pending`.
-- The SRAM clock lead trades hold buffers against the hierarchy's skew. At
-  65 ps the SRAM inputs needed 9 hold buffers and the skew was 175.5 ps; at
-  30 ps they need 1,500 and the skew is 97.1 ps against 100 ps. No lead in
-  between has been tried.
-- The top's ECO routes every net again. Its partial reroute
-  (`ECO_INCREMENTAL=1`) stopped with DRT-1231 on an untouched scan enable
-  pin in every run on the taller outline (`runs/top_eco_incremental.rst`,
-  `runs/closure_run2.rst`), so a metal-only ECO has no working route stage.
-- `make signoff` has not yet run through from a fresh clone in one piece
-  (`runs/closure_run.rst`, `runs/closure_run2.rst`).
+- Setup margin at SS. The top and the flat row have +2.6 ps on one path
+  (`u_calibration.phase[0]` to `u_calibration.window_data[0]`), against the
+  +7.4 ps (top) and +5.2 ps (row) that the closure work set out to keep. The
+  path had +7.3 ps before the ECO, and the whole reroute moved it. The same
+  ECO with the partial reroute kept +12.3 ps on a copy of the same database
+  (`runs/top_eco_incremental.rst`), but it was not the release run's ECO.
+- The SRAM clock pins are held within 80 ps of the latest `clk` register at
+  SS, which keeps the hierarchy's skew at 86.4 ps, and that bound leaves them
+  only 9 to 24 ps ahead of their input registers at FF instead of 30 ps. The
+  SRAM inputs took 1,421 hold buffers. The `s_axi_aclk` registers are 20 ps
+  ahead of the tiles' at FF, since their BUFx2 chain cannot follow the
+  trunk's ratio of SS to FF delay, and paths between the two clocks took
+  more hold buffers (754 "other" against 506 in the second closure run).
+- The top's ECO routes every net again by default. The partial reroute
+  (`ECO_INCREMENTAL=1`) stops with DRT-1231 on an untouched scan enable pin on
+  its first attempt; freeing that pin's net in a second attempt routed it
+  clean on a copy of the release database, in more time than the whole
+  reroute (`runs/top_eco_incremental.rst`).
+- The clone of the release run was brought to two later commits while it
+  ran, both before the stages that read their files, so the run is not a
+  build of one commit from its first step.
+- The flow's own shift-mode timing in the tree and ECO stages mixes the two
+  SDCs, because `read_sdc` adds to the constraints in place. It reports
+  -826 ps of shift setup on the paths from `s_axi_aresetn` to the AXI
+  handshake outputs, which sign-off, timing each mode alone, passes.
 - The tile's mutant score is 26 of 30 (bar 85%). The survivors are clock-gate
   enables of delay stages past the strap's tap, the block update's gate in
   tiles 0 to 6 and reset values that only resets shorter than the specified
