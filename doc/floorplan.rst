@@ -217,9 +217,9 @@ insertion delay at SS and FF (design review, R3).
 
 The tree stage builds this in a hook after the tree builder
 (``flow/recorder_dcf/post_cts.tcl``). Each tap of the strip gets a chain of
-BUFx2 delay buffers ahead of its own buffer, sized in up to five rounds so
-that its mean register arrival meets the tiles' within 15 ps at both corners
-on placement estimates. The ``s_axi_aclk`` tap is aimed 19 ps (SS) and 20 ps
+BUFx2 delay buffers ahead of its own buffer, sized in up to five rounds to
+bring its mean register arrival as close to the tiles' as whole buffers allow
+at both corners, on placement estimates. The ``s_axi_aclk`` tap is aimed 19 ps (SS) and 20 ps
 (FF) earlier than that, because its tree has no trunk. On a routed copy of
 the second closure run's top, extraction put the tiles' registers 19 ps (SS)
 and 20 ps (FF) earlier than the placement estimate, relative to the

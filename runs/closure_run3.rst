@@ -145,14 +145,20 @@ database, beside the own checks:
             mutants_percent=96.7 control_mutants_percent=95.0 all_levels_cells=191903
 
 Port skew passes with 13.1 ps against 45.2 ps (54.7 ps in the second closure
-run), and the clock skew inside the top fell from 79.4 to 53.7 ps. Setup at SS
-fell from +7.3 ps before the ECO to +2.6 ps after the whole reroute, on one
-path (``u_calibration.phase[0]`` to ``u_calibration.window_data[0]``). The next
-worst top path has +10.2 ps. This is below the +7.4 ps that the top had when
-the closure work began, so the margin target is missed at the top and in the
-flat row (see Own checks). The same ECO with the partial reroute kept +12.3
-ps on a copy of this database (``runs/top_eco_incremental.rst``), but the
-release keeps what this run did.
+run), and the clock skew inside the top fell from 79.4 to 53.7 ps.
+
+Setup at SS is +2.6 ps on one path (``u_calibration.phase[0]`` to
+``u_calibration.window_data[0]``), and the next worst top path has +10.2 ps.
+Before the ECO the worst path had +7.3 ps and this one +11.2 ps. The whole
+reroute added 6.6 ps to its data path, most of it on the long net from
+``place4698`` (BUFx12f, 23 fF) to ``_18573_``, whose stage went from 90.1 to
+94.1 ps and the OR3 after it from 76.6 to 78.6 ps, and it took 1.9 ps from
+the capture clock (path reports at SS on the routed copy and on the final
+database). The figure is below the +7.4 ps that the top had when the closure
+work began, so the margin target is missed at the top and in the flat row
+(see Own checks). The same ECO with the partial reroute kept +12.3 ps on a
+copy of this database (``runs/top_eco_incremental.rst``), but the release
+keeps what this run did.
 
 Own checks
 ----------
