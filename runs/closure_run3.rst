@@ -277,12 +277,31 @@ Hand-off
      - 272,743
      - b1c9517950b6c1af
 
+Repeat from one commit
+----------------------
+
+Because the run's clone was brought forward while it ran, ``make signoff``
+was started again on a fresh clone of ``895960e``, whose flow files are those
+of ``dd85608``, with an empty build folder and an empty ``HOME``, and stopped
+once the top's ECO had begun, for lack of time:
+
+- The tile's sign-off gave ``SIGNOFF PASS`` with every figure equal to the
+  release run's (the bench's simulation time aside), and the tile's Liberty
+  and LEF views were the same files byte for byte. The tile GDS differed only
+  in its header's time stamp.
+- The top's tree, tap balance, SRAM chains, hold repair and global route gave
+  the same log lines, and the flow's report on the routed top before the ECO
+  was the same file as the release run's.
+- The ECO, the top's sign-off, the own checks and the hand-off of the repeat
+  did not run.
+
 What was not run
 ----------------
 
 - The clone was brought to two later commits while the run went on (see
   above), so the run is not a build of one commit from its first step. Both
-  commits were in place before the stages that read their files.
+  commits were in place before the stages that read their files, and the
+  repeat from one commit matched it up to the top's ECO.
 - The partial reroute was not the run's ECO. It ran on a copy only.
 - The flow's ECO session reports shift-mode setup at -826 ps on 5 endpoints.
   These are the paths from ``s_axi_aresetn`` to the AXI handshake outputs.

@@ -364,3 +364,14 @@ are the flow's report, which signoff confirmed for the final database.
      - 0 router violations
      - not counted
      - not measured
+   * - Repeat of the release run on a fresh clone of ``895960e``, stopped in the top's ECO (``runs/closure_run3.rst``)
+     - both
+     - 12
+     - tile signed off (SIGNOFF PASS); top routed, ECO begun
+     - +19.5 tile, +7.3 top before the ECO
+     - 0
+     - +9.2 ps at FF tile, -13.6 ps at FF top before the ECO
+     - none
+     - 0 router violations
+     - as the release run
+     - as the release run

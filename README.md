@@ -176,7 +176,9 @@ from the model's bias measurement (`runs/review_changes.rst`).
   reroute (`runs/top_eco_incremental.rst`).
 - The clone of the release run was brought to two later commits while it
   ran, both before the stages that read their files, so the run is not a
-  build of one commit from its first step.
+  build of one commit from its first step. A repeat from one commit
+  (`895960e`) matched it line for line up to the top's ECO, where it was
+  stopped; its ECO, sign-off and hand-off did not run.
 - The flow's own shift-mode timing in the tree and ECO stages mixes the two
   SDCs, because `read_sdc` adds to the constraints in place. It reports
   -826 ps of shift setup on the paths from `s_axi_aresetn` to the AXI
