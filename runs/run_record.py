@@ -1,0 +1,140 @@
+#!/usr/bin/env python3
+import argparse
+import datetime
+import glob
+import hashlib
+import os
+import re
+import struct
+import subprocess
+import sys
+
+# GDS records whose twelve 16-bit words are a modification and an access time
+GDS_TIME_RECORDS = (0x01, 0x05)
+
+
+def fail(text):
+    print(f"run_record: FAIL {text}", file=sys.stderr)
+    sys.exit(1)
+
+
+def table(header, rows):
+    lines = [".. list-table::", "   :header-rows: 1", ""]
+    for row in [header] + rows:
+        lines.append(f"   * - {row[0]}")
+        lines.extend(f"     - {cell}" for cell in row[1:])
+    return "\n".join(lines)
+
+
+def minutes(seconds):
+    return f"{seconds / 60:.1f} min"
+
+
+# STEP TIMES
+
+def make_steps(build):
+    path = os.path.join(build, "stage_times.log")
+    if not os.path.isfile(path):
+        fail(f"no {path}")
+    starts, rows = {}, []
+    with open(path) as log:
+        for number, line in enumerate(log, 1):
+            match = re.fullmatch(r"(\S+ \S+) (start|end) (\S+)", line.strip())
+            if not match:
+                fail(f"{path}:{number} unparsed: {line.strip()}")
+            stamp = datetime.datetime.strptime(match[1], "%Y-%m-%d %H:%M:%S")
+            if match[2] == "start":
+                starts[match[3]] = stamp
+            elif match[3] not in starts:
+                fail(f"{path}:{number} ends {match[3]} that never started")
+            else:
+                begun = starts.pop(match[3])
+                rows.append((begun, stamp, match[3]))
+    if starts:
+        fail(f"{path}: no end for {', '.join(sorted(starts))}")
+    rows.sort()
+    return [[name, f"{begun:%H:%M}", f"{ended:%H:%M}", minutes((ended - begun).total_seconds())]
+            for begun, ended, name in rows]
+
+
+def flow_steps(build, level):
+    logs = sorted(glob.glob(os.path.join(build, level, "logs", "asap7", level, "base", "*.log")))
+    if not logs:
+        fail(f"no flow logs of {level} under {build}")
+
+    # A log is created when its step starts and last written when it ends.
+    times = subprocess.run(["stat", "-L", "-c", "%W %Y"] + logs, capture_output=True, text=True, check=True)
+    rows = []
+    for path, line in zip(logs, times.stdout.split("\n")):
+        born, written = (int(word) for word in line.split())
+        if born == 0:
+            fail(f"the file system gives no creation time for {path}")
+        begun = datetime.datetime.fromtimestamp(born, datetime.timezone.utc)
+        ended = datetime.datetime.fromtimestamp(written, datetime.timezone.utc)
+        rows.append((begun, ended, os.path.basename(path)[:-4]))
+    rows.sort()
+    return [[name, f"{begun:%H:%M}", f"{ended:%H:%M}", minutes((ended - begun).total_seconds())]
+            for begun, ended, name in rows]
+
+
+# VIEW DIGESTS
+
+def gds_undated(data):
+    out = bytearray(data)
+    offset = 0
+    while offset + 4 <= len(out):
+        length, record = struct.unpack_from(">HB", out, offset)
+        if length < 4:
+            fail(f"GDS record of length {length} at byte {offset}")
+        if record in GDS_TIME_RECORDS:
+            out[offset + 4:offset + length] = bytes(length - 4)
+        offset += length
+    return bytes(out)
+
+
+def spef_undated(data):
+    return re.sub(rb"(?m)^\*DATE .*$", b"*DATE", data, count=1)
+
+
+def dated(name, data):
+    if name.endswith(".gds"):
+        return "GDS library and cell times", gds_undated(data)
+    if name.endswith(".spef") and re.search(rb"(?m)^\*DATE ", data[:4096]):
+        return "SPEF header date", spef_undated(data)
+    return None, data
+
+
+def view_rows(handoff):
+    names = sorted(os.listdir(handoff)) if os.path.isdir(handoff) else []
+    if not names:
+        fail(f"no views in {handoff}")
+    rows = []
+    for name in names:
+        with open(os.path.join(handoff, name), "rb") as view:
+            data = view.read()
+        field, undated = dated(name, data)
+        digest = hashlib.sha256(data).hexdigest()[:16]
+        rows.append([f"``{name}``", f"{len(data):,}", digest,
+                     hashlib.sha256(undated).hexdigest()[:16] if field else "same",
+                     field or "none"])
+    return rows
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("part", choices=["steps", "views"])
+    parser.add_argument("folder", help="build folder for steps, hand-off folder for views")
+    args = parser.parse_args()
+
+    if args.part == "steps":
+        print(table(["step", "start", "end", "wall time"], make_steps(args.folder)))
+        for level in ("dcf_tile", "recorder_dcf"):
+            print(f"\n{level}\n")
+            print(table(["flow step", "start", "end", "wall time"], flow_steps(args.folder, level)))
+    else:
+        print(table(["view", "bytes", "sha256, first 16 digits", "sha256 with dates blanked", "date field"],
+                    view_rows(args.folder)))
+
+
+if __name__ == "__main__":
+    main()

@@ -179,7 +179,7 @@ from the model's bias measurement (`runs/review_changes.rst`).
 | `checks/` | own checks: flat row timing, hierarchy skew, SLVT share, pin alignment, utilization, position strap, tile layout in the top's GDS, four-state and scan shift runs; read-back of the hand-off views |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `designs/` | design descriptions for `signoff` |
-| `runs/` | run table, run records, pictures |
+| `runs/` | run table, run records, pictures, and `run_record.py`, which writes a run record's tables of step times and view digests |
 
 ## Open items
 
