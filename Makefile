@@ -3,6 +3,9 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 JOBS ?= 8
 
+# The own checks read the kit from the flow's tree, as the flows do.
+export FLOW_HOME ?= /opt/orfs/flow
+
 TILE_RESULTS := build/dcf_tile/results/asap7/dcf_tile/base
 TOP_RESULTS := build/recorder_dcf/results/asap7/recorder_dcf/base
 
