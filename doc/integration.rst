@@ -79,39 +79,39 @@ tall. The exact position of every bit is in the hand-off LEF.
      - 83
      - x from 39.564 to 114.636, west of the SRAM group, beside the feeder's
        port registers
-     - Third closure run
+     - release 1.1 run
    * - south
      - M5
      - ``scan_in``, ``scan_out`` bits ``4k`` to ``4k+3``
      - 8 per tile
      - x from 11.340 + 43.2 k to 47.340 + 43.2 k, below tile ``k``
-     - Third closure run
+     - release 1.1 run
    * - south
      - M5
      - ``clk``
      - 1
      - x = 186.972, centre of the logic channel between residual SRAMs 2
        and 3
-     - Third closure run
+     - release 1.1 run
    * - north
      - M5
      - ``dec_data`` bits ``16k`` to ``16k+15``
      - 16 per tile
      - x from 19.884 + 43.2 k to 37.452 + 43.2 k, above tile ``k``
-     - Third closure run
+     - release 1.1 run
    * - north
      - M5
      - ``dec_valid``
      - 1
      - x = 38.508, above tile 0
-     - Third closure run
+     - release 1.1 run
    * - east
      - M4
      - ``s_axi_aclk``, ``s_axi_aresetn`` and every other ``s_axi_*`` port
      - 116
-     - y from 1.164 to 99.852 um, ``s_axi_aclk``
-       at y = 78.252 um, all below the tile row (y < 129.6)
-     - Third closure run
+     - y from 1.164 to 85.356 um, ``s_axi_aclk``
+       at y = 83.244 um, all below the tile row (y < 129.6)
+     - release 1.1 run
    * - over the block
      - M9
      - ``VDD``, ``VSS``
@@ -177,29 +177,31 @@ at about the same time.
      - FF
      - run
    * - mean arrival at the registers, from the ``clk`` port
-     - 423.8 ps (tile registers 426.1 ps)
-     - 249.7 ps (tile registers 262.9 ps)
-     - third closure run
+     - 419.4 ps (tile registers 427.3 ps)
+     - 255.7 ps (tile registers 263.8 ps)
+     - release 1.1 run
    * - arrival at the ``s_axi_aclk`` registers, from their port
-     - 428.8 to 434.3 ps
-     - 238.2 to 242.4 ps
-     - third closure run
+     - 400.6 to 412.1 ps
+     - 234.7 to 243.9 ps
+     - release 1.1 run
    * - arrival at the SRAM clock pins
-     - 367.1 to 396.2 ps
-     - 221.1 to 236.7 ps
-     - third closure run
+     - 385.0 to 399.3 ps
+     - 219.9 to 236.3 ps
+     - release 1.1 run
    * - skew over every register and SRAM clock pin of the row (limit 100 ps)
-     - 86.4 ps
-     - 55.9 ps
-     - own checks, third closure run
+     - 78.3 ps
+     - 54.9 ps
+     - own checks, release 1.1 run
 
-Over both modes, the worst setup slack is +2.6 ps at SS and the worst hold
-slack +8.7 ps at FF (Top sign-off, third closure run). The SRAM clock pins
-are the row's earliest. Each is placed ahead of its input registers at FF
-and no more than 80 ps ahead of the latest ``clk`` register at SS on the
-tree stage's estimates, and the SS bound sets the row's skew. The port skew
-of the ``clk`` port registers is 13.1 ps at SS, against the 45.2 ps that
-sign-off allows (Top sign-off, third closure run).
+Over both modes, the worst setup slack is +11.4 ps at SS and the worst hold
+slack +7.6 ps at FF (Top sign-off, release 1.1 run). The SRAM clock pins are
+the row's earliest. Each hangs on the tap of its data gate, so it shares its
+clock path with its input registers down to that tap's buffer. It is placed
+ahead of its input registers at FF and no more than 88 ps ahead of the
+latest ``clk`` register at SS on the tree stage's estimates. The port skew
+of the ``clk`` port registers is 30.5 ps at SS, against the 45.2 ps that
+sign-off allows. The latest of them is the SRAM input register where
+``scan_in[32]`` enters its chain (Top sign-off, release 1.1 run).
 
 Port budgets
 ------------
@@ -347,11 +349,11 @@ is on a chain. In ``func`` both pins must be held at 0.
    * - ``scan_in[4k+j]`` to ``scan_out[4k+j]``, ``j`` = 0 to 3
      - tile ``k``
      - 562
-     - third closure run (2,248 scan flops a tile)
+     - release 1.1 run (2,248 scan flops a tile)
    * - ``scan_in[35:32]`` to ``scan_out[35:32]``
      - top logic
-     - 811, 813, 811 and 811
-     - own checks, third closure run
+     - 813, 816, 813 and 814
+     - own checks, release 1.1 run
 
 The kit's scan flip-flop has only an inverting output, so a chain with an odd
 number of flip-flops delivers its data inverted at ``scan_out``. The tile
@@ -371,7 +373,7 @@ bumps on each rail, and the nearest bumps of one rail are 56.6 um apart.
 ``flow/recorder_dcf/bumps.tcl`` computes the array from the outline and
 writes a feed point wherever a rail's M9 and M8 straps cross under one of its
 pads, 60 on VDD and 52 on VSS
-(Third closure run).
+(release 1.1 run).
 
 .. list-table::
    :header-rows: 1
@@ -417,13 +419,13 @@ the 0.7 V supply of the typical corner, at which the drop is analysed.
    * - top, bumps to the tiles' M6 pins
      - 2%
      - 14 mV
-     - 1.55% (10.8 mV)
-     - Top sign-off, third closure run
+     - 1.55% (10.9 mV)
+     - Top sign-off, release 1.1 run
    * - tile, M6 pins to the cells
      - 1%
      - 7 mV
-     - 0.42% (2.9 mV)
-     - Tile sign-off, third closure run
+     - 0.39% (2.8 mV)
+     - Tile sign-off, release 1.1 run
    * - whole block, each rail
      - 3%
      - 21 mV
@@ -452,14 +454,14 @@ corner (0.7 V, 25 C), with the activity of the bench's sustained workload
      - value
      - run
    * - one block
-     - 129.3 mW
-     - Top sign-off, third closure run
+     - 129.4 mW
+     - Top sign-off, release 1.1 run
    * - of which the eight tiles and six SRAMs
      - 123.2 mW
-     - Top sign-off, third closure run
+     - Top sign-off, release 1.1 run
    * - one tile
-     - 11.44 mW
-     - Tile sign-off, third closure run
+     - 11.45 mW
+     - Tile sign-off, release 1.1 run
 
 Four copies draw four times the first row. These figures are estimates for
 two reasons:
@@ -504,15 +506,15 @@ Not signed off
    * - ``dcf_tile``
      - SIGNOFF PASS
      - none
-     - Tile sign-off, third closure run
+     - Tile sign-off, release 1.1 run
    * - ``recorder_dcf``
      - SIGNOFF OPEN
      - lvs wells item (fault of the command)
-     - Top sign-off, third closure run
+     - Top sign-off, release 1.1 run
 
-Tile utilization at placement is 62.3% against the
+Tile utilization at placement is 62.1% against the
 specification's 62%, and the top's is 55.8% against 56%
-(own checks, third closure run).
+(own checks, release 1.1 run).
 
 These items stand whatever the verdicts:
 
@@ -526,9 +528,9 @@ These items stand whatever the verdicts:
 - The tile's mutant score is 26 of 30, just above its bar of 85%. The
   survivors change only registers that no port reads while the strap is
   fixed, or show only with resets shorter than the specified four cycles.
-- Setup at SS is met with +2.6 ps on one path inside the calibration
-  engine (``u_calibration.phase[0]`` to ``u_calibration.window_data[0]``),
-  and the next worst path has +10.2 ps (Top sign-off, third closure run).
+- Hold at FF is met with +7.6 ps at the top (``adc_stage2[6]`` into the
+  feeder's port register) and +8.97 ps in the tile, under the 10 ps that the
+  flows repair to (Top sign-off and Tile sign-off, release 1.1 run).
 - Every path to or from an SRAM is timed on the kit's typical-only view with
   a 10% derate, so its slack is an estimate, and so are the power and drop
   figures above.

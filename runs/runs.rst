@@ -430,3 +430,47 @@ are the flow's report, which signoff confirmed for the final database.
      - 0 router violations
      - 19,199 top cells routed before the ECO, 457 hold buffers
      - 2,802 um2 of top cells before the ECO
+   * - Release 1.1 first attempt, ``make signoff`` of ``5ae704a`` under an empty environment (``runs/release_1_1.rst``)
+     - both
+     - 12
+     - both levels built and signed off (tile SIGNOFF PASS, top SIGNOFF OPEN: lvs wells, tool row); six own checks failed on an unset ``FLOW_HOME``, so no hold share or hand-off
+     - +12.45 tile, +11.4 top
+     - 0
+     - +8.97 ps tile, +7.6 ps top, at FF
+     - none
+     - 0 router violations, drc passed
+     - as the release 1.1 run
+     - as the release 1.1 run
+   * - Release 1.1 run, tile, final (``runs/release_1_1.rst``)
+     - dcf_tile
+     - 12
+     - GDS, full signoff run (SIGNOFF PASS)
+     - +12.45
+     - 0
+     - +8.97 ps at FF
+     - none
+     - 0 router violations, drc passed
+     - 24,729 routed, 836 hold buffers
+     - 3,210 um2, 62.1% placed, 66.1% routed
+   * - Release 1.1 run, top, routed before the ECO
+     - recorder_dcf
+     - 12
+     - routed
+     - +6.2
+     - 0
+     - +1.7 ps at FF
+     - none
+     - 0 router violations
+     - 17,556 placed, 548 hold buffers
+     - 2,767 um2 of top cells with taps placed, 55.8%
+   * - Release 1.1 run, top, final after the ECO (partial reroute, one attempt); release 1.1
+     - recorder_dcf
+     - 12
+     - GDS, full signoff run (SIGNOFF OPEN: lvs wells, tool row)
+     - +11.4
+     - 0
+     - +7.6 ps at FF
+     - none
+     - 0 router violations, drc passed
+     - 19,365 top cells, 584 hold buffers
+     - 2,822 um2 of top cells

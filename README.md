@@ -11,122 +11,110 @@ each) in a row under a top level (`recorder_dcf`) that holds the feeder, the
 calibration engine with six SRAMs, the coefficient writer and an AXI4-Lite
 register file.
 
-![Top level after routing and its ECO](runs/recorder_dcf_route.png)
+![Top level after routing and its ECO, release 1.1](runs/recorder_dcf_route_1_1.png)
 
 The tile is signed off: `signoff run` on its final database ends with
 `SIGNOFF PASS dcf_tile`. The top is **not signed off**. Its `signoff run`
 ends with `SIGNOFF OPEN`, because every check passes but one item of lvs,
 the wells item. That item is a fault of the command, listed in
 `signoff/pending` with the own check that stands in. Both verdicts come from
-the third closure run (`runs/closure_run3.rst`), one uninterrupted
-`make signoff` from a fresh clone that also ran every own check (all pass)
-and wrote the hand-off views. That run is release 1.0.
+the release 1.1 run (`runs/release_1_1.rst`), one uninterrupted
+`make signoff` of commit `19abcd7` from a fresh clone, which also ran every
+own check (all pass) and wrote the hand-off views.
 
 ## Targets
 
-Figures are from the third closure run (`runs/closure_run3.rst`): both levels
-built by `make signoff` on a fresh clone of `42dd308` with an empty build
-folder. The clone was brought to `0530a78` (the top's tree hook) during the
-top's floorplan and to `dd85608` (the pending list) during its detailed
-route, so every stage read the files of `dd85608`.
-"Tile sign-off" and "Top sign-off" are its `signoff run` on each level's
-final database, and "own checks" its `make checks` on both final databases.
-Slack is at SS with 27 ps setup and 8 ps hold uncertainty and 5% derates;
-hold is also at FF.
+Figures are from the release 1.1 run (`runs/release_1_1.rst`): `make
+signoff` on a fresh clone of `19abcd7` with an empty build folder and an
+empty environment, eight threads a level. "Tile sign-off" and "Top sign-off"
+are its `signoff run` on each level's final database, and "own checks" its
+`make checks` on both final databases. Slack is at SS with 27 ps setup and
+8 ps hold uncertainty and 5% derates; hold is also at FF.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput | 8 samples per cycle | 8.000 | bench `test=workload` (signoff bench check) |
 | latency, code to sample | at most 44 cycles | 34 | bench `test=workload` |
 | bit-exact output | against the model | all lanes of every bench run on the RTL, and of every gate-level run on the synthesised and final netlists of both levels | Tile sign-off, Top sign-off |
-| setup, tile | met | +19.5 ps SS (func); every mode and corner met | Tile sign-off |
-| hold, tile | met | +9.2 ps FF, +21.4 ps SS, func and shift | Tile sign-off |
-| setup, top | met | +2.6 ps SS (func, one path; the next +10.2 ps); every mode and corner met | Top sign-off |
-| hold, top | met | +8.7 ps FF, +22.3 ps SS, func and shift | Top sign-off |
-| tile-to-tile flat timing, full row | met | SS: setup +2.6 ps, hold +26.4 ps; FF: setup +270.2 ps, hold +8.8 ps (tile-to-tile links alone: setup +123.2 ps SS, hold +32.9 ps FF) | own check `flat_timing` |
-| skew across the hierarchy | 100 ps | 86.4 ps SS, 55.9 ps FF over every register and SRAM clock pin of the row | own check `clock_skew` |
-| clock skew inside each level | | tile 36.0 ps, top 53.7 ps (signoff clocks); port skew tile 19.6 ps, top 13.1 ps (limit 45.2 ps) | Tile sign-off, Top sign-off |
-| SLVT share | at most 25% of cells | tile 2.5%, top 2.5%, row 2.5% of 218,485 cells | own check `slvt_share` |
+| setup, tile | met | +12.45 ps SS (func); every mode and corner met | Tile sign-off |
+| hold, tile | met | +8.97 ps FF, +15.8 ps SS, func and shift | Tile sign-off |
+| setup, top | met | +11.4 ps SS (func); every mode and corner met | Top sign-off |
+| hold, top | met | +7.6 ps FF, +15.4 ps SS, func and shift | Top sign-off |
+| tile-to-tile flat timing, full row | met | SS: setup +11.4 ps, hold +20.6 ps; FF: setup +277.0 ps, hold +6.9 ps (tile-to-tile links alone: setup +115.4 ps SS, hold +29.7 ps FF) | own check `flat_timing` |
+| skew across the hierarchy | 100 ps | 78.3 ps SS, 54.9 ps FF over every register and SRAM clock pin of the row | own check `clock_skew` |
+| clock skew inside each level | | tile 33.6 ps, top 54.0 ps (signoff clocks); port skew tile 19.3 ps, top 30.5 ps (limit 45.2 ps) | Tile sign-off, Top sign-off |
+| SLVT share | at most 25% of cells | tile 7.2%, top 4.0%, row 6.9% of 217,303 cells | own check `slvt_share` |
 | facing tile pins | zero offset | 756 of 756 pairs at zero offset | own check `pin_alignment` |
 | utilization, top | 56% at first placement | 55.8% placed (own check) | own check `utilization` |
 | outline, top | at most 99,800 um2 | 98,681 um2 (361.152 x 273.24 um) | Top sign-off (goal) |
 | DRC, LVS | clean | tile: drc and lvs pass; top: drc passes (0), lvs open on the wells item only (tool) | Tile sign-off, Top sign-off |
-| top size | about 16,000 cells | 17,281 placed, 20,755 routed (2,236 of them hold buffers, 1,421 at SRAM inputs) | third closure run |
+| top size | about 16,000 cells | 17,556 placed, 19,365 routed (584 of them hold buffers) | release 1.1 run |
 | input delay, ADC codes | 362 ps | in the SDC, held by `signoff` sdc and `--early` | Top sign-off, CI |
 | output delay, test bits | 362 ps | in the SDC | Top sign-off, CI |
 | output delay, decimator | 407 ps | in the SDC | Top sign-off, CI |
 | AXI input and output delay | 904 ps | in the SDC | Top sign-off, CI |
-| static IR drop | 2% top, 1% tile | top 1.55% (10.8 mV, estimate: typical-only SRAM power), tile 0.42% (2.9 mV) | Top sign-off, Tile sign-off |
-| utilization, tile | 62% at first placement | 62.3% placed (3,056 um2 of cells and taps in a 4,909 um2 core), 65.6% routed | own check `utilization`, Tile sign-off |
+| static IR drop | 2% top, 1% tile | top 1.55% (10.9 mV, estimate: typical-only SRAM power), tile 0.39% (2.8 mV) | Top sign-off, Tile sign-off |
+| utilization, tile | 62% at first placement | 62.1% placed (3,047 um2 of cells and taps in a 4,909 um2 core), 66.1% routed | own check `utilization`, Tile sign-off |
 | outline, tile | at most 5,360 um2 | 5,255 um2 (38.016 x 138.24 um) | Tile sign-off (goal) |
-| tile size | about 22,000 cells | 23,262 placed, 24,703 routed | third closure run |
+| tile size | about 22,000 cells | 24,729 routed | release 1.1 run |
 
 ## Sizes
 
 | level | die | core | cells, final | cell area, final |
 |---|---|---|---|---|
-| `dcf_tile` | 38.016 x 138.24 um | 36.072 x 136.08 um (4,909 um2) | 24,703 | 3,181 um2 |
-| `recorder_dcf` | 361.152 x 273.24 um | 358.992 x 271.08 um (97,316 um2, 92,299 um2 less the seven tile channels) | 20,755 top cells, 8 tiles, 6 SRAMs | 2,925 um2 of top cells, 42,042 um2 of tiles, 6,671 um2 of SRAMs |
+| `dcf_tile` | 38.016 x 138.24 um | 36.072 x 136.08 um (4,909 um2) | 24,729 | 3,210 um2 |
+| `recorder_dcf` | 361.152 x 273.24 um | 358.992 x 271.08 um (97,316 um2, 92,299 um2 less the seven tile channels) | 19,471 top cells, 8 tiles, 6 SRAMs | 2,822 um2 of top cells, 42,042 um2 of tiles, 6,671 um2 of SRAMs |
 
 The tiles stand on a 43.2 um pitch with 5.184 um channels. The SRAM logic
 channels are 12.224, 12.224 and 8.920 um wide.
 
 ## Release
 
-Release 1.0 is the third closure run (`runs/closure_run3.rst`): `make
-signoff` on a fresh clone, with the flow files of commit `dd85608`, which ran
-through in 2 h 57 min. Commit `a5c15df` builds the same, and release 1.0 is
-rebuilt from it. The commits after `a5c15df` change what `make signoff`
-builds (see Release 1.1 below), so the targets table and this section give
-release 1.0's figures until a `make signoff` of one later commit replaces
-them.
+Release 1.1 is the run of `runs/release_1_1.rst`: `make signoff` of commit
+`19abcd7` on a fresh clone, which ran through in 2 h 3 min with nothing pulled
+while it ran. Release 1.0 (`runs/closure_run3.rst`) is rebuilt from commit
+`a5c15df`.
 
-| level | verdict | open rows |
+| level | release | verdict | open rows |
+|---|---|---|---|
+| `dcf_tile` | 1.1 | `SIGNOFF PASS` | none |
+| `recorder_dcf` | 1.1 | `SIGNOFF OPEN`, not signed off | `recorder_dcf:lvs`, the wells item: the n-wells inside the eight tile outlines read as reaching no tap, because the command takes taps only from masters that the top instantiates (tool; `checks/tile_layout.py` stands in, PASS) |
+| `dcf_tile` | 1.0 | `SIGNOFF PASS` | none |
+| `recorder_dcf` | 1.0 | `SIGNOFF OPEN`, not signed off | the same wells item |
+
+Release 1.1 reworked the top's hold repair and ECO:
+
+- Each mode is repaired and reported with its own SDC alone, one OpenROAD
+  session a mode, at both levels.
+- The hold checks of the request fields into `clk` and of the core's
+  response into `s_axi_aclk` are waived, with an assertion on each side that
+  every bench run exercises (`runs/top_crossing_hold.rst`).
+- Each SRAM clock hangs on the tap of its data gate.
+- The phase register and the window's bank select of the calibration engine
+  have one copy a 32-bit slice of the residual selector.
+- The ECO routes the nets near what its repairs changed, and
+  `ECO_REROUTE_ALL=1` routes every net.
+- The hand-off SDCs are written in a fixed order, and the delivered pin
+  alignment report names no machine folder.
+
+| figure | release 1.0 | release 1.1 |
 |---|---|---|
-| `dcf_tile` | `SIGNOFF PASS` | none |
-| `recorder_dcf` | `SIGNOFF OPEN`, not signed off | `recorder_dcf:lvs`, the wells item: 2,016 n-wells inside the eight tile outlines read as reaching no tap, because the command takes taps only from masters that the top instantiates (tool; `checks/tile_layout.py` stands in, PASS) |
-
-Every own check passed on the release databases. Their weakest figures are
-the top's setup slack at SS, +2.6 ps on one path, and the flat row's, which
-is the same path. Both are met, but below the +7.4 ps and +5.2 ps that the
-closure work set out to keep (see Open items).
+| top setup, SS | +2.6 ps | +11.4 ps |
+| top hold, FF | +8.7 ps | +7.6 ps |
+| row setup SS, hold FF | +2.6 ps, +8.8 ps | +11.4 ps, +6.9 ps |
+| tile setup SS, hold FF | +19.5 ps, +9.2 ps | +12.45 ps, +8.97 ps |
+| skew across the hierarchy, SS | 86.4 ps | 78.3 ps |
+| top hold buffers | 2,236 (1,421 in the SRAM channels, 61 scan, 754 other) | 584 (136 in the SRAM channels, 111 scan, 325 `s_axi_aclk` to `clk`, 12 other) |
+| top cells placed, routed | 17,281, 20,755 | 17,556, 19,365 |
+| top `cell_area_um2` | 2,925.1 um2 | 2,821.7 um2 |
+| `power_mw` at the bench workload | 129.30 mW | 129.40 mW |
+| top ECO | whole reroute, 22,227 nets | partial reroute, 4,215 nets, one attempt, 18.8 min |
 
 The views are written by `make handoff` to `build/handoff/` and read back
 there. They are not kept in the repository. The record lists each view of
-this run with its size and the first digits of its sha256, so that a rebuild
-can be compared. `doc/integration.rst` describes them for the chip team.
-
-## Release 1.1, in progress
-
-Release 1.1 works on the top's hold repair, its ECO and its margins. These
-changes have run in development builds, stage by stage, and not yet in one
-`make signoff`:
-
-- Each mode is repaired and reported with its own SDC alone, at both levels,
-  one OpenROAD session a mode (`runs/tile_modes.rst`, `runs/top_flow_1_1.rst`).
-  On a full tile build the stage reports agree with sign-off's slack within
-  0.1 ps in every mode and corner.
-- The hold checks of the request fields into `clk` and of the core's response
-  into `s_axi_aclk` are waived, with an assertion on each side that every
-  bench run exercises (`runs/top_crossing_hold.rst`).
-- Each SRAM clock hangs on the tap of its data gate, so the macro's clock and
-  its input registers' part after the tap's buffer. In a development run the
-  SRAM inputs under the hold margin at the tree fell from 495 to 45, and the
-  routed top had 463 hold buffers before its ECO (1,678 with the clocks on
-  their columns' feeds, 2,236 in release 1.0 after the ECO).
-- The phase register and the window's bank select of the calibration engine
-  have one copy a 32-bit slice of the residual selector, after each in turn
-  was the top's worst setup path.
-- The hand-off SDCs are written in a fixed order, and the own checks' reports
-  name no machine folder.
-
-A development top built with these changes (up to the phase copies, with
-release 1.0's tile views) routed and went through its ECO with 527 hold
-buffers (66 in the SRAM channels, 321 from `s_axi_aclk` to `clk`) and 2,802
-um2 of top cells, against 2,236 and 2,925 um2 in release 1.0. A `signoff
-run` on it read +11.2 ps of setup at SS and +8.9 ps of hold at FF, and the
-own check put the hierarchy's skew at 93.1 ps at SS. That run is not a
-release run (`runs/top_flow_1_1.rst`).
+the run with its size and the first digits of its sha256, with and without
+the write dates that the GDS and the SPEF hold, so that a rebuild can be
+compared. `doc/integration.rst` describes them for the chip team.
 
 ## Running
 
@@ -191,44 +179,44 @@ from the model's bias measurement (`runs/review_changes.rst`).
   `checks/tile_layout.py` shows that the tile in the top's GDS is exactly the
   layout that the tile's sign-off passed. It is listed in `signoff/pending`
   as a fault of the command.
-- Release 1.1 has not yet run as one `make signoff` of one commit, so none of
-  its changes is signed off, and the targets table is release 1.0's.
-- Setup margin at SS. In release 1.0 the top and the flat row have +2.6 ps on
-  one path (`u_calibration.phase[0]` to `u_calibration.window_data[0]`),
-  against the +7.4 ps (top) and +5.2 ps (row) that the closure work set out to
-  keep. The phase register and then the window's bank select, the next worst
-  start point in a development run, now have a copy for each slice of their
-  loads (`runs/top_flow_1_1.rst`). The margins of the new RTL are not yet
-  measured after an ECO.
-- The SRAM clocks of release 1.0 hang on their columns' feeds, and the SRAM
-  inputs took 1,421 hold buffers. On their data gates' taps a development run
-  routed with 46 in the SRAM channels before the ECO. The hierarchy's skew
-  with this tree is not yet measured by the own check.
-- The `s_axi_aclk` registers were 20 ps ahead of the tiles' at FF in release
-  1.0. With a wire stage in front of their tap a development run routed them
-  9.6 ps (SS) and 9.2 ps (FF) ahead of the strip's `clk` registers, with
-  which alone they exchange data. The paths from the register file's round
-  settings into the calibration engine keep their hold buffers, because only
-  three of the twelve bench runs start a round, so no waiver can rest on an
-  assertion that every run exercises.
-- The top's ECO routes only the nets near what its repairs changed, by
-  default, and `ECO_REROUTE_ALL=1` routes every net. The partial reroute was
-  tried with three ways of choosing the nets to free (within 2 um of the
-  changed cells, the abutting cells, within 3 um), and each first attempt
-  stopped with DRT-1231 on a scan pin of a kept net that a later pass had
-  torn up, so the make target frees that pin's net and runs it again
-  (`runs/top_flow_1_1.rst`). In development run B the two attempts took 23
-  and 25 minutes and kept +11.2 ps of setup at SS; the whole reroute took 28
-  minutes in run C and left +2.3 ps of setup and -0.8 ps of hold at FF. The
-  goal of one attempt in less time than the whole reroute is missed.
+- The top's and the row's hold at FF (+7.6 and +6.9 ps) and the tile's
+  (+8.97 ps) are positive but under the flows' 10 ps repair margin. The
+  top's worst is an ADC input port, whose stage report reads 4.6 ps more
+  slack than sign-off, because the stage session reads the SDC, which hangs
+  the port delays on the earliest register's clock arrival, before the SPEF
+  (`runs/release_1_1.rst`, section Each mode alone).
+- The paths from the register file's round settings into the calibration
+  engine keep their hold buffers (325 of the top's 584), because only three of
+  the twelve bench runs start a round, so no waiver can rest on an assertion
+  that every run exercises. The tree stage aimed the `s_axi_aclk` registers
+  0.3 ps ahead of the tiles' at SS and 10.9 ps at FF on placement estimates,
+  but after routing they arrive at 403.6 ps (SS) and 237.1 ps (FF) on
+  average, 23.7 and 14.2 ps ahead of the mean `clk` register. The lead adds
+  to the 58 ps of hold uncertainty between the clocks, and where the routed
+  tree loses the aim was not read.
+- The scan class of the top's hold buffers grew from 61 to 111 between the
+  releases. In release 1.1, 54 of the 111 sit on scan hops from one residual
+  SRAM bank's registers to another's, each bank behind the taps of its own
+  clock gates, and 7 behind `scan_in` ports. Release 1.0's buffers were not
+  listed by path, so the growth was not traced further.
+- The top's partial reroute routed clean in its first attempt in the release
+  1.1 run (18.8 minutes, 4,215 nets). In three development runs the first
+  attempt stopped with DRT-1231 on a scan pin of a kept net, whatever nets
+  were freed around the changed cells (`runs/top_flow_1_1.rst`), so the make
+  target keeps its retry, which frees that pin's net and runs again. The
+  cause, access points blocked by kept wires, is not removed.
 - The tile's setup slack at SS fell from +19.5 to +12.45 ps once each mode
-  was timed alone, and its hold at FF is +8.97 ps, under the flow's 10 ps
-  margin but positive (`runs/tile_modes.rst`). Whether the setup loss comes
-  from buffering `scan_en` and `test_mode` only at the tree or from placement
-  noise was not separated.
+  was timed alone, and its SLVT share rose from 2.5% to 7.2%
+  (`runs/tile_modes.rst`). Whether the setup loss comes from buffering
+  `scan_en` and `test_mode` only at the tree or from placement noise was not
+  separated.
+- The top's port skew rose from 13.1 to 30.5 ps at SS (limit 45.2 ps). Its
+  latest port register is `u_residual_1.data_q[5]`, where `scan_in[32]`
+  enters its chain, an SRAM input register that now sits behind its data
+  gate's tap with the SRAM, 30.5 ps after the mean of the 77 port registers.
 - The clone of the release 1.0 run was brought to two later commits while it
   ran, both before the stages that read their files, so that run is not a
-  build of one commit from its first step.
+  build of one commit from its first step. The release 1.1 run is.
 - The tile's mutant score is 26 of 30 (bar 85%). The survivors are clock-gate
   enables of delay stages past the strap's tap, the block update's gate in
   tiles 0 to 6 and reset values that only resets shorter than the specified
