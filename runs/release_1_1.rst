@@ -405,8 +405,9 @@ The top's setup margin came back (the ``phase`` copies), and 1,652 hold
 buffers went, which took 1,390 placed cells and 103 um2 of cell area off the
 top. The power at the bench workload moved by 0.1 mW, most of it the tiles'.
 The hold buffers sit on SRAM inputs, scan hops and register-file settings,
-which hardly toggle in the workload (section Area and power). The tile's changes (each mode timed alone)
-cost 7 ps of its setup slack at SS and raised its SLVT share.
+which hardly toggle in the workload (section Area and power). The tile's
+changes (each mode timed alone) cost 7 ps of its setup slack at SS and
+raised its SLVT share.
 
 Each mode alone
 ---------------
@@ -443,11 +444,12 @@ mode against sign-off:
      - +17.4, +9.3
      - +15.4, +7.6
 
-The hold gap is the ADC input ports. The project's SDC hangs their delays on
-the earliest register's clock arrival when it is read, and the stage report
-reads the SDC before the SPEF, so its reference is 4.6 ps later at FF than
-sign-off's (``u_residual_0.enable_q`` at 242.8 ps against ``u_residual_3.read_data[40]``
-at 238.2 ps). ``adc_stage2[6]`` to ``u_feeder.port_stage2[6]`` reads +12.2
+The hold gap is the ADC input ports. The project's SDC hangs the port delays
+on the register whose clock arrival is nearest the mean, chosen when the SDC
+is read. The stage report reads the SDC before the SPEF, so it chooses
+another register than sign-off, whose arrival with the SPEF is 4.6 ps later
+at FF (``u_residual_0.enable_q`` at 242.8 ps against sign-off's
+``u_residual_3.read_data[40]`` at 238.2 ps). ``adc_stage2[6]`` to ``u_feeder.port_stage2[6]`` reads +12.2
 ps there and +7.6 ps in sign-off. The hand-off's read-back of the same
 netlist and SPEF with the written SDC gives sign-off's +15.4 and +7.6 ps. The
 tile's stage reports agree with sign-off within 0.1 ps (``runs/tile_modes.rst``).
@@ -527,15 +529,17 @@ Sign-off's five worst hold paths at FF are ``adc_stage2[6]`` to
 
 The SRAM class fell because each SRAM clock hangs on the tap of its data
 gate. Before the tree's repair, 109 SRAM inputs were under the 10 ps margin
-(worst -4.6 ps), and the macros' clocks stood 14 to 33 ps ahead of their
-input registers at FF (``FLW-1019``). The ``s_axi_aclk`` to ``clk`` class
-is the round settings of the register file, which keep their buffers (92
-endpoints under the margin before repair, worst -48.9 ps). The scan class
-grew from 61 to 111. Listed by the worst path through each, 7 of the 111 start at
-``scan_in`` ports, and 101 of the other 104 sit on scan hops from one unit
-to another, 54 of them from one residual SRAM bank's registers to another's,
-each bank behind the taps of its own clock gates. Release 1.0's buffers were not
-listed by path, so the growth was not traced further.
+(worst -4.6 ps), and each macro's clock stood 15 to 33 ps ahead of its
+median input register at FF (``FLW-1019``). The ``s_axi_aclk`` to ``clk``
+class is the register file's settings read by the calibration engine
+(round lags, nominal gains, PRBS seed), which keep their buffers (92
+endpoints under the margin before the repair, worst -48.9 ps). The scan
+class grew from 61 to 111. Listed by the worst path through each, 7 of the
+111 start at ``scan_in`` ports, and 101 of the other 104 sit on scan hops
+from one unit to another, 54 of them from one residual SRAM bank's
+registers to another's, each bank behind the taps of its own clock gates.
+Release 1.0's buffers were not listed by path, so the growth was not traced
+further.
 
 ECO
 ---

@@ -182,8 +182,9 @@ from the model's bias measurement (`runs/review_changes.rst`).
 - The top's and the row's hold at FF (+7.6 and +6.9 ps) and the tile's
   (+8.97 ps) are positive but under the flows' 10 ps repair margin. The
   top's worst is an ADC input port, whose stage report reads 4.6 ps more
-  slack than sign-off, because the stage session reads the SDC, which hangs
-  the port delays on the earliest register's clock arrival, before the SPEF
+  slack than sign-off. The SDC hangs the port delays on the register nearest
+  the mean clock arrival, chosen when it is read, and the stage session
+  reads it before the SPEF, so it chooses another register
   (`runs/release_1_1.rst`, section Each mode alone).
 - The paths from the register file's round settings into the calibration
   engine keep their hold buffers (325 of the top's 584), because only three of
