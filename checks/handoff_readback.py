@@ -3,7 +3,6 @@ import os
 import re
 import subprocess
 import sys
-import time
 from collections import Counter
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
@@ -45,22 +44,21 @@ def fail(reason, details=()):
 
 
 def run_tool(name, command, environment):
-    started = time.time()
     try:
         result = subprocess.run(command, cwd=PROJECT, env={**os.environ, **environment}, capture_output=True,
                                 text=True, timeout=1800)
     except subprocess.TimeoutExpired:
-        return name, None, ["timed out after 1800 s"], time.time() - started
+        return name, None, ["timed out after 1800 s"]
     output = (result.stdout + result.stderr).splitlines()
-    return name, result.returncode, output, time.time() - started
+    return name, result.returncode, output
 
 
 # Any warning or error of a reader counts, since a dropped object or an unmatched name leaves the view wrong.
-def judge(name, returncode, output, seconds):
+def judge(name, returncode, output):
     problems = [line.strip() for line in output if re.search(r"\b(Warning|Error|WARNING|ERROR)\b", line)]
     if returncode != 0:
         problems.append(f"exit status {returncode}: {output[-1].strip() if output else 'no output'}")
-    report(f"{name}: {len(output)} lines in {seconds:.0f} s, {len(problems)} warnings or errors")
+    report(f"{name}: {len(output)} lines, {len(problems)} warnings or errors")
     if problems:
         fail(f"{name} read with {len(problems)} warnings or errors", problems)
     return output
@@ -78,9 +76,10 @@ def content(layout, cell):
 def main():
     if len(sys.argv) != 2:
         sys.exit("usage: handoff_readback.py HANDOFF_FOLDER")
+    # The report goes out with the views, so it names the folder as given and no machine path.
     handoff = Path(sys.argv[1]).resolve()
     report_path = handoff / "readback.rpt"
-    report(f"hand-off {handoff}")
+    report(f"hand-off {Path(sys.argv[1]).name}")
 
     # FILES
     report()
@@ -128,8 +127,8 @@ def main():
     with ThreadPoolExecutor(max_workers=2) as pool:
         results = list(pool.map(lambda job: run_tool(job[0], job[1], {**environment, **job[2]}), jobs))
     outputs = {}
-    for name, returncode, output, seconds in results:
-        outputs[name] = judge(name, returncode, output, seconds)
+    for name, returncode, output in results:
+        outputs[name] = judge(name, returncode, output)
 
     # LEF
     macros = {}
@@ -148,7 +147,7 @@ def main():
         for line in outputs.get(f"tile netlist, SPEF and block Liberty at {corner}", []):
             if line.startswith("LIBERTY"):
                 report(line.replace("LIBERTY", "Liberty"))
-    for name, _, output, _ in results:
+    for name, _, output in results:
         for line in output:
             if line.startswith("SLACK"):
                 report(f"worst slack {line[6:]} ps")
@@ -211,8 +210,9 @@ def main():
 
 def finish(report_path):
     verdict = f"FAIL ({len(failures)} failures)" if failures else "PASS"
-    report(f"handoff_readback: {verdict}, report {report_path}")
+    report(f"handoff_readback: {verdict}")
     report_path.write_text("\n".join(lines) + "\n")
+    print(f"report {report_path}")
     return 1 if failures else 0
 
 

@@ -724,9 +724,11 @@ column gives each digest with those fields blanked, which must not differ.
      - 902edf4d61786a34
      - SPEF header date
 
-``readback.rpt`` is the read-back's own report, not a view. It names the
-hand-off folder and the time that each read took, so it differs between
-builds.
+``readback.rpt`` is the read-back's own report, not a view. In this run it
+names the hand-off folder by its machine path and gives the time that each
+read took, so it differs between builds. Since ``checks/handoff_readback.py``
+was changed after the run, it names the folder as given and no times, and
+two read-backs of this run's views wrote the same file.
 
 Repeat
 ------
