@@ -72,8 +72,9 @@ channels are 12.224, 12.224 and 8.920 um wide.
 
 Release 1.1 is the run of `runs/release_1_1.rst`: `make signoff` of commit
 `19abcd7` on a fresh clone, which ran through in 2 h 3 min with nothing pulled
-while it ran. Release 1.0 (`runs/closure_run3.rst`) is rebuilt from commit
-`a5c15df`.
+while it ran. The commits after it add the run's records and change only
+the wording of the hand-off read-back's own report. Release 1.0
+(`runs/closure_run3.rst`) is rebuilt from commit `a5c15df`.
 
 | level | release | verdict | open rows |
 |---|---|---|---|
