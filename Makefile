@@ -11,10 +11,10 @@ TOP_RESULTS := build/recorder_dcf/results/asap7/recorder_dcf/base
 
 .PHONY: test model function tile-ci top-synth early tile-place tile-views top-place layout layout-tile layout-top \
 	top-after-tile signoff signoff-tile \
-	signoff-top checks hold-share handoff clean
+	signoff-top checks hold-share handoff clean eco-sources eco-model eco-function
 
 # CI
-test: model function tile-ci top-synth early
+test: model function tile-ci top-synth early eco-model eco-function
 
 # REFERENCE MODEL
 model:
@@ -25,6 +25,24 @@ model:
 function:
 	$(SIGNOFF) run signoff/dcf_tile.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/dcf_tile.function
 	$(SIGNOFF) run signoff/recorder_dcf.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/recorder_dcf.function
+
+# RELEASE 1.2 ECO SOURCES
+# The pole ceiling is a patch on release 1.1's RTL, model and bench. The frozen files stay as they are,
+# and the patches are applied to a copy, which the ECO's design file and flow read.
+ECO_SRC := build/eco/src
+
+eco-sources:
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model tests $(ECO_SRC)
+	set -e; for patch in eco/*.patch; do patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $$patch; done
+
+eco-model: eco-sources
+	cd $(ECO_SRC) && $(PYTHON) model/make_vectors.py --check
+	cd $(ECO_SRC) && $(PYTHON) -m unittest discover -s model -v
+
+eco-function: eco-sources
+	$(SIGNOFF) run signoff/recorder_dcf_eco.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/recorder_dcf_eco.function
 
 # FLOW
 tile-ci:

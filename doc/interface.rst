@@ -178,8 +178,9 @@ domain by the core reset.
      - ``ID``
      - RO
      - AXI
-     - 31..0 identification 0x44434601
-     - 0x44434601
+     - 31..8 identification 0x444346, 7..0 revision (1 in release 1.1, 2 in
+       release 1.2)
+     - 0x44434601 (1.1), 0x44434602 (1.2)
    * - 0x0004
      - ``CONFIG``
      - RW
@@ -216,6 +217,12 @@ domain by the core reset.
      - AXI
      - 15..0 ``g`` for the calculator, Q2.14
      - 0x4000
+   * - 0x0024
+     - ``POLE_LIMIT``
+     - RW
+     - AXI
+     - 13..0 ceiling of ``af``, release 1.2 (unmapped in 1.1)
+     - 0x3FFF
    * - 0x0040 + 4i
      - ``NUMERATOR[i]``, i < T
      - RW
@@ -232,7 +239,8 @@ domain by the core reset.
      - ``CAL_STATUS``
      - RO
      - core
-     - 0 ``busy``, 1 ``swap_pending``, 2 ``calibration_owner``, 6..4 ``phase``
+     - 0 ``busy``, 1 ``swap_pending``, 2 ``calibration_owner``, 3
+       ``pole_limited`` (release 1.2, 0 in 1.1), 6..4 ``phase``
      - 0
    * - 0x0088
      - ``FIT_POLE``
@@ -292,7 +300,9 @@ domain by the core reset.
 ``phase`` is 0 idle, 1 capture, 2 correlation, 3 fit, 4 calculation, 5 write
 and 6 swap. ``calibration_owner`` is 1 while a round owns the shadow sets, that
 is while ``busy`` is set and while the round's own swap is pending. It is 0
-while a swap that software requested is pending. ``NUMERATOR[i]`` for ``i``
+while a swap that software requested is pending. ``pole_limited`` is set by a
+round whose fit was held by the pole ceiling and cleared when the next round
+starts (specification, section Fit). ``NUMERATOR[i]`` for ``i``
 from T to 15, and every address not in the table, is unmapped. A write to an RO
 register or window returns SLVERR. A read of a WO register returns zero with
 OKAY.
@@ -344,8 +354,19 @@ Accesses that meet
    * - ``CAL_COMMAND`` in the cycle in which a round raises its swap request
      - SLVERR; swap pending is set in the same cycle in which busy clears, so
        no cycle reads idle between a round and its swap
+   * - write of ``POLE_LIMIT`` while a round is busy or a swap is pending
+     - OKAY; the register takes the value at once, the round in flight keeps
+       the copy that it took at its start, and the next round uses the new
+       value
+   * - AXI reset during a round
+     - ``POLE_LIMIT`` returns to 0x3FFF, and the round keeps its copy
+   * - core reset during a round
+     - the round stops, ``pole_limited`` clears and ``POLE_LIMIT`` keeps its
+       value
    * - first cycle after either reset ends
-     - an access offered then is accepted as usual
+     - an access offered then is accepted as usual; ``POLE_LIMIT`` reads
+       0x3FFF after an AXI reset and its written value after a core reset
+       alone
 
 Integration
 -----------

@@ -519,13 +519,42 @@ stage-2 gain ``gf`` (Q2.14, signed) and the excess delay ``df`` (0 to 7).
    last = min(7, Lmax - 2)
    peak = the smallest L in 0..last with |c[L]| largest
    gf   = sat16(gf + (c[peak] >> mu_gain))
-   af   = clamp(af + (c[peak+1] >> mu_pole), 0, 16383)
+   v    = af + (c[peak+1] >> mu_pole)
+   af   = clamp(v, 0, limit)
    df   = peak
 
 ``mu_gain`` and ``mu_pole`` are the step sizes in ``STEP`` (0 to 31). Each is
 one step of a sign-data LMS descent on the leakage response: the peak lag gives
 the excess delay, the peak's height the gain error, and the next lag the pole
 error.
+
+``limit`` is the pole ceiling. In release 1.1 it is 16383. From release 1.2 it
+is the round's copy of ``POLE_LIMIT`` (0 to 16383, reset 16383), and the
+clamp compares the whole sum ``v``, never its low 14 bits: ``af`` 16000, a
+limit of 12000 and a step of +500 give 12000. The same round sets the sticky
+status bit ``pole_limited`` when
+
+.. code-block:: text
+
+   clamp(v, 0, 16383) > limit
+
+that is, when its ``af`` is smaller than release 1.1's clamp would give. The
+bit is cleared at the edge at which the next round starts, and by the core
+reset. At the reset limit of 16383 it never sets, so at every reset value
+release 1.2 computes exactly what release 1.1 computes.
+
+The ceiling exists because the state format can't hold poles with ``A8`` near
+511 (section Exact arithmetic). Software sets it below the pole at which its
+own numerator leaves the state range, for example 16252 (``A8`` at most 480)
+for the nominal ``(1, -2, 1)`` taps. The ceiling bounds ``af`` and ``A8``, with
+``A8`` at most ``min(511, (pow8(limit) + 16) >> 5)``, but not ``a``, which the
+calculator rebuilds from ``A8``. Every limit up to 6860 gives ``A8 = 0`` and
+``a = 4466``, and a limit of 16000 gives ``A8 = 424`` and ``a = 16002``.
+
+Only a round's fit applies the ceiling. A ``FIT_POLE`` written between rounds
+above the limit is stored as written, and the next round's fit brings ``af``
+back to at most its limit before the calculator reads it, so the calculator
+itself has no clamp.
 
 Coefficient calculator
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -567,8 +596,10 @@ A round
 swap in that order, and ``CAL_STATUS.busy`` is set from the command until the
 swap request has been raised. A round starts only while no round is busy and
 no swap is pending. The fit parameters are updated once per round. The round
-copies ``CONFIG.analog_delay``, ``CAPTURE_LENGTH``, ``LAG_COUNT`` and ``STEP``
-when it starts and uses only the copies. ``NUMERATOR`` and ``NOMINAL_GAIN`` are
+copies ``CONFIG.analog_delay``, ``CAPTURE_LENGTH``, ``LAG_COUNT``, ``STEP`` and,
+from release 1.2, ``POLE_LIMIT`` when it starts and uses only the copies. A
+write of ``POLE_LIMIT`` while a round is busy or a swap is pending is stored at
+once and used by the next round. ``NUMERATOR`` and ``NOMINAL_GAIN`` are
 read in the calculation phase, so an AXI reset during that phase makes the
 round use their reset values from then on.
 
@@ -615,7 +646,8 @@ for at least four cycles of its clock. The tiles get the synchronized core reset
 one edge later, from a register in the feeder band.
 
 A core reset alone clears the tiles, the feeder, the capture, correlator, fit,
-calculator and writer, swap pending and the fit parameters. It loads
+calculator and writer, swap pending, the fit parameters and
+``pole_limited``. It loads
 ``PRBS_SEED`` into the test-sequence generator with ``dac_test`` at zero, so the
 sequence starts again from the seed. The SRAM contents and the AXI register file are kept. The AXI slave
 completes a core-domain access that is open when the core reset acts with
@@ -629,7 +661,9 @@ An AXI reset alone clears the register file and the slave. The raw
 before the synchronizer acts, so that no transfer is accepted or answered in
 reset, and a transfer open at that moment gets no response. The core domain
 keeps running: a calibration round goes on with the register values as they
-now read, and the test sequence stops because ``prbs_enable`` clears.
+now read, and the test sequence stops because ``prbs_enable`` clears. The
+round's copies are core-domain state, so a round in flight keeps the pole
+ceiling that it copied, while ``POLE_LIMIT`` itself reads 16383 again.
 
 The slave holds every accepted transfer back until the synchronized AXI reset
 can no longer miss it. Edges of ``s_axi_aclk`` are counted from the handshake
