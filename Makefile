@@ -11,7 +11,8 @@ TOP_RESULTS := build/recorder_dcf/results/asap7/recorder_dcf/base
 
 .PHONY: test model function tile-ci top-synth early tile-place tile-views top-place layout layout-tile layout-top \
 	top-after-tile signoff signoff-tile \
-	signoff-top checks hold-share handoff clean eco-sources eco-model eco-function
+	signoff-top checks hold-share handoff clean eco-sources eco-model eco-function \
+	eco-after-top eco-layout signoff-eco checks-eco hold-share-eco handoff-eco
 
 # CI
 test: model function tile-ci top-synth early eco-model eco-function
@@ -83,9 +84,17 @@ signoff:
 # the detailed route had written its database.
 top-after-tile:
 	$(MAKE) -j1 layout-top
-	$(MAKE) -k -j2 signoff-top checks
+	$(MAKE) -k -j3 signoff-top checks eco-after-top
 	$(MAKE) -k hold-share
 	$(MAKE) handoff
+
+# Release 1.2 is an ECO on release 1.1's routed top. It starts when the top's layout has ended, beside
+# release 1.1's sign-off and own checks.
+eco-after-top:
+	$(MAKE) -j1 eco-layout
+	$(MAKE) -k -j2 signoff-eco checks-eco
+	$(MAKE) -k hold-share-eco
+	$(MAKE) handoff-eco
 
 layout:
 	$(MAKE) layout-tile
@@ -108,6 +117,34 @@ signoff-tile:
 signoff-top:
 	@$(call STAMP,start)
 	$(SIGNOFF) run signoff/recorder_dcf.toml -j $(JOBS) --record --out build/signoff/recorder_dcf; status=$$?; $(call STAMP,end); exit $$status
+
+# RELEASE 1.2 ECO
+# The patched RTL is synthesised and its changed registers' cones are added to release 1.1's routed top,
+# which stays as it is in build/recorder_dcf. The tiles are release 1.1's.
+ECO_WORK := build/recorder_dcf_eco
+ECO_RESULTS := $(ECO_WORK)/results/asap7/recorder_dcf/base
+
+eco-layout: eco-sources
+	@$(call STAMP,start)
+	$(MAKE) -C flow/recorder_dcf_eco layout WORK=$(abspath $(ECO_WORK)); status=$$?; $(call STAMP,end); exit $$status
+
+signoff-eco:
+	@$(call STAMP,start)
+	$(SIGNOFF) run signoff/recorder_dcf_eco.toml -j $(JOBS) --record --out build/signoff/recorder_dcf_eco; status=$$?; $(call STAMP,end); exit $$status
+
+# The own checks on the ECO's database with release 1.1's tiles. The utilization check reads the top's first
+# placement, which is release 1.1's.
+checks-eco:
+	@$(call STAMP,start)
+	$(MAKE) -k $(addprefix check-,$(CHECKS)) TOP_RESULTS=$(ECO_RESULTS) CHECKS_OUT=build/checks_eco \
+		TOP_GDS=$(ECO_RESULTS)/6_final.gds; status=$$?; $(call STAMP,end); exit $$status
+
+hold-share-eco:
+	mkdir -p build/checks_eco
+	set -o pipefail; $(PYTHON) checks/hold_share.py build/signoff/recorder_dcf_eco/power/instances.tsv | tee build/checks_eco/hold_share_recorder_dcf.rpt
+
+handoff-eco:
+	$(MAKE) handoff HANDOFF=build/handoff_1_2 WORK=$(ECO_WORK)
 
 # OWN CHECKS
 # Reports go to build/checks. The flat runs read the final netlists and SPEF of both levels.

@@ -74,3 +74,29 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops and are stitched into chains after placement"
+
+# FROZEN DESIGN
+# The ECO starts from release 1.1's final top, which make keeps in its own work folder.
+[frozen]
+start = "build/recorder_dcf/results/asap7/recorder_dcf/base/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = []
+reason = "the ECO adds the pole ceiling's registers and their cones and removes the logic that the patch leaves dead"
+
+# ECO GOALS
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0074
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0001
+
+[[goal]]
+figure = "cells_removed"
+
+[[goal]]
+figure = "cells_resized"
+
+[[goal]]
+figure = "nets_rerouted"
