@@ -83,7 +83,8 @@ def main():
     print(f"hold buffers {hold['count']} ({100.0 * hold['count'] / cells['count']:.1f}% of the cells), "
           f"{hold['area']:.1f} um2 ({100.0 * hold['area'] / cells['area']:.1f}% of their area), "
           f"{hold['power'] * 1e3:.3f} mW ({100.0 * hold['power'] / cells['power']:.1f}% of their power, "
-          f"{100.0 * hold['power'] / total_power:.2f}% of the block's {total_power * 1e3:.2f} mW)")
+          f"{100.0 * hold['power'] / total_power:.2f}% of the {total_power * 1e3:.2f} mW that the report gives all its "
+          f"instances, the other instances listed below)")
     for master, (count, power) in sorted(others.items()):
         print(f"other instances {master}: {count}, {power * 1e3:.3f} mW")
 

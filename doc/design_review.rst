@@ -300,6 +300,77 @@ Findings
      - ``make model`` (an impulse in each lane against a per-sample cascade at
        ``a`` = 0.5). ``test=impulse``.
 
+Release 1.2: the pole ceiling
+-----------------------------
+
+The pole ceiling of release 1.2 changes the register map, the fit and the
+round. It was reviewed in the same way before work on it began, by an engineer
+who had no part in it, hunting failures at limits, errors and mode changes.
+Each finding was fixed in the specification and the interface description
+before the patch was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 32 8 30 16
+
+   * - finding
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - E1. Limit cleared apart from the numerator it protects
+     - Software sets the ``(1, -2, 1)`` numerator and a limit of 16252. A
+       limit held in the core domain would return to 16383 on a core reset
+       alone while the AXI-domain numerator stays, so the next round fits up
+       to ``A8 = 511``, the states wrap, and ``pole_limited`` stays low.
+     - high
+     - ``POLE_LIMIT`` is an AXI-domain register, copied by the round when it
+       starts as ``STEP`` is. An AXI reset clears it with the numerator, and a
+       core reset clears neither (specification, sections A round and Clocks,
+       resets and modes).
+     - bench ``core_reset_traffic`` (core reset in mid-round, then a round
+       held at 9000) and ``axi_reset_traffic`` (AXI reset in mid-round, the
+       round keeps its copy)
+   * - E2. Status and address break release 1.1 at reset values
+     - At the reset limit 16383, ``FIT_POLE`` 16300 and a step of +200
+       saturate at 16383 in both releases, and a flag set whenever the clamp
+       acts would read 1 where release 1.1 reads 0. The release 1.1 bench
+       probes 0x001C and 0x00A0 as unmapped.
+     - high
+     - ``pole_limited`` is set only when the fit gives less than release
+       1.1's clamp to 0 .. 16383 would. The register is at 0x0024. The ID's
+       revision and the new word are the only differences at reset values.
+     - every release 1.1 bench run on the patched design, and the limit
+       16383 round of ``registers``
+   * - E3. The bench's round model clamps at 16383
+     - Limit 12000, ``FIT_POLE`` 11900, step +500: the design gives ``af``
+       12000, ``A8`` 42 and ``a`` 11986, a model clamped at 16383 gives 12400,
+       55 and 12397. The stream cases load coefficients by ``COEF_WRITE`` and
+       can't test the ceiling.
+     - high
+     - The patched bench's round model takes the round's limit and checks
+       ``pole_limited``. The reference model takes the limit, and both are
+       held to one table of (``af``, step, limit).
+     - model tests and the table in ``make eco-model``; the bench's
+       cross-check of the table in ``calibration``, with 16000 / 12000 / +500
+       giving 12000
+   * - E4. A second clamp in the calculator is dead logic
+     - The fit writes ``af`` at the end of its phase and ``FIT_POLE`` writes
+       are refused while a round is busy, so a clamp at the calculator never
+       acts and its mutants can't be caught.
+     - low
+     - The clamp is in the fit alone.
+     - mutants of the patched design
+   * - E5. The pole ``a`` can exceed the limit
+     - ``a`` is rebuilt from the rounded ``A8``. Every limit up to 6860 gives
+       ``A8 = 0`` and ``a = 4466``, and a limit of 16000 gives ``A8 = 424`` and
+       ``a = 16002``.
+     - low
+     - The specification states that the ceiling bounds ``af`` and ``A8``,
+       not ``a``, with these figures.
+     - ``registers`` rounds at limits 0 and 6860, ``calibration`` rounds at
+       12000 and 16000
+
 Checked without a fault
 -----------------------
 

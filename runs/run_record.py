@@ -57,10 +57,10 @@ def make_steps(build):
             for begun, ended, name in rows]
 
 
-def flow_steps(build, level):
-    logs = sorted(glob.glob(os.path.join(build, level, "logs", "asap7", level, "base", "*.log")))
+def flow_steps(build, folder, level):
+    logs = sorted(glob.glob(os.path.join(build, folder, "logs", "asap7", level, "base", "*.log")))
     if not logs:
-        fail(f"no flow logs of {level} under {build}")
+        fail(f"no flow logs of {level} under {os.path.join(build, folder)}")
 
     # A log is created when its step starts and last written when it ends.
     times = subprocess.run(["stat", "-L", "-c", "%W %Y"] + logs, capture_output=True, text=True, check=True)
@@ -120,17 +120,56 @@ def view_rows(handoff):
     return rows
 
 
+# ECO CHANGES
+# The ECO session's list of removed, added and rewired cells, grouped by what each is for.
+
+def eco_rows(results):
+    path = os.path.join(results, "eco_changes.txt")
+    if not os.path.isfile(path):
+        fail(f"no {path}")
+    groups = {}
+    with open(path) as changes:
+        for number, line in enumerate(changes, 1):
+            fields = line.split()
+            if len(fields) != 3 or fields[0] not in ("removed", "added", "rewired"):
+                fail(f"{path}:{number} unparsed: {line.strip()}")
+            action, name, what = fields
+            if action == "rewired":
+                group = "flops whose D input takes new logic"
+            elif action == "removed":
+                group = "cells left without load, removed"
+            elif name.startswith("eco_"):
+                group = "logic of the changed registers' cones"
+            elif what.startswith("SDF"):
+                group = "new scan flops"
+            elif what.startswith(("BUF", "HB")) or "hold" in name:
+                group = "buffers of the repairs"
+            else:
+                group = "other cells of the repairs"
+            groups.setdefault((action, group), []).append(what)
+    rows = []
+    for (action, group), items in sorted(groups.items()):
+        masters = sorted(set(re.sub(r"_ASAP7_75t_\w+$", "", item) for item in items if item != "D"))
+        rows.append([action, group, f"{len(items):,}", ", ".join(masters[:6]) + (" ..." if len(masters) > 6 else "")])
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("part", choices=["steps", "views"])
-    parser.add_argument("folder", help="build folder for steps, hand-off folder for views")
+    parser.add_argument("part", choices=["steps", "views", "eco"])
+    parser.add_argument("folder", help="build folder for steps, hand-off folder for views, ECO results for eco")
     args = parser.parse_args()
 
     if args.part == "steps":
         print(table(["step", "start", "end", "wall time"], make_steps(args.folder)))
-        for level in ("dcf_tile", "recorder_dcf"):
-            print(f"\n{level}\n")
-            print(table(["flow step", "start", "end", "wall time"], flow_steps(args.folder, level)))
+        for folder, level in (("dcf_tile", "dcf_tile"), ("recorder_dcf", "recorder_dcf"),
+                              ("recorder_dcf_eco", "recorder_dcf")):
+            if folder == "recorder_dcf_eco" and not os.path.isdir(os.path.join(args.folder, folder)):
+                continue
+            print(f"\n{folder}\n")
+            print(table(["flow step", "start", "end", "wall time"], flow_steps(args.folder, folder, level)))
+    elif args.part == "eco":
+        print(table(["change", "for", "cells", "masters"], eco_rows(args.folder)))
     else:
         print(table(["view", "bytes", "sha256, first 16 digits", "sha256 with dates blanked", "date field"],
                     view_rows(args.folder)))
