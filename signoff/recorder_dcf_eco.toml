@@ -1,4 +1,4 @@
-include = ["signoff/recorder_dcf.limits.toml", "signoff/recorder_dcf_bumps.toml"]
+include = ["signoff/recorder_dcf.limits.toml", "signoff/recorder_dcf_bumps.toml", "signoff/recorder_dcf_eco_frozen.toml"]
 design = "eco/recorder_dcf.json"
 patience = 4
 related_clocks = [["clk", "s_axi_aclk"]]
@@ -76,14 +76,20 @@ stage = "layout"
 reason = "scan flops replace the plain flops and are stitched into chains after placement"
 
 # FROZEN DESIGN
-# The ECO starts from release 1.1's final top, which make keeps in its own work folder.
+# The ECO starts from release 1.1's final top, which make keeps in its own work folder. The exceptions, the
+# cells that the ECO removed and the flops that it added to the clock tree, are in the included file.
 [frozen]
 start = "build/recorder_dcf/results/asap7/recorder_dcf/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
 reason = "the ECO adds the pole ceiling's registers and their cones and removes the logic that the patch leaves dead"
 
 # ECO GOALS
+# The ceiling on added cells is the patched netlist's cones and new flops, 889 cells, and a quarter more for
+# the repairs' buffers. Release 1.1's top grew by 16% from its synthesised netlist to its final one.
+[[goal]]
+figure = "cells_added"
+max = 1112
+
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.0074

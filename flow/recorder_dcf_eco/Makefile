@@ -64,9 +64,14 @@ cones:
 # NETLIST CHANGE
 # One session adds the new logic to release 1.1's routed database, places, clocks and stitches it, and
 # repairs the functional mode.
+# Its list of changes gives the frozen check's exceptions, which signoff/recorder_dcf_eco_frozen.toml
+# keeps as a copy. A rebuild that removes other cells shows as a difference between the two files.
 netlist: $(SEQUENTIAL_VIEWS)
 	$(ORFS) run RUN_SCRIPT=$(ECO_FLOW)/eco_netlist.tcl RUN_LOG_NAME_STEM=6_eco_netlist \
 		START_RESULTS=$(START) TOP_FLOW_DIR=$(TOP_FLOW)
+	$(PYTHON) $(ECO_FLOW)/frozen_except.py $(RESULTS)/eco_changes.txt $(RESULTS)/eco_frozen.toml
+	cmp $(RESULTS)/eco_frozen.toml $(PROJECT)/signoff/recorder_dcf_eco_frozen.toml || \
+		echo "ECO: the frozen exceptions differ from signoff/recorder_dcf_eco_frozen.toml"
 
 # SHIFT MODE
 # Release 1.1's repair session with the shift SDC alone. It reads the final extraction of the start, which
