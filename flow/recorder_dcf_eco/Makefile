@@ -22,7 +22,7 @@ ORFS := $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ECO_FLO
 
 include $(COMMON)/liberty.mk
 
-.PHONY: layout synth cones netlist shift route report-eco-func report-eco-shift final stream report picture
+.PHONY: layout synth cones netlist shift route repair-routed report-eco-func report-eco-shift final stream report picture
 
 # The ECO runs from the patched RTL's synthesis to a streamed GDS. Each step starts from what the one
 # before wrote, so a step can be run again alone.
@@ -30,6 +30,8 @@ layout: synth
 	$(MAKE) -f $(ECO_FLOW)/Makefile cones
 	$(MAKE) -f $(ECO_FLOW)/Makefile netlist
 	$(MAKE) -f $(ECO_FLOW)/Makefile shift
+	$(MAKE) -f $(ECO_FLOW)/Makefile route
+	$(MAKE) -f $(ECO_FLOW)/Makefile repair-routed
 	$(MAKE) -f $(ECO_FLOW)/Makefile route
 	$(MAKE) -f $(ECO_FLOW)/Makefile final
 
@@ -69,6 +71,7 @@ cones:
 netlist: $(SEQUENTIAL_VIEWS)
 	$(ORFS) run RUN_SCRIPT=$(ECO_FLOW)/eco_netlist.tcl RUN_LOG_NAME_STEM=6_eco_netlist \
 		START_RESULTS=$(START) TOP_FLOW_DIR=$(TOP_FLOW)
+	cp $(RESULTS)/6_eco_before.tcl $(RESULTS)/6_eco_start.tcl
 	$(PYTHON) $(ECO_FLOW)/frozen_except.py $(RESULTS)/eco_changes.txt $(RESULTS)/eco_frozen.toml
 	cmp $(RESULTS)/eco_frozen.toml $(PROJECT)/signoff/recorder_dcf_eco_frozen.toml || \
 		echo "ECO: the frozen exceptions differ from signoff/recorder_dcf_eco_frozen.toml"
@@ -97,6 +100,14 @@ route: $(SEQUENTIAL_VIEWS)
 	  cp $(ECO_LOG) $(LOGS)/6_eco_attempt_$$attempt.log; \
 	done
 	$(MAKE) -f $(ECO_FLOW)/Makefile report-eco-func report-eco-shift
+
+# REPAIR AFTER ROUTING
+# The new cones are timed on their own extraction and repaired once more, and the route above then runs
+# again for what the repair changed. The first route's logs are kept.
+repair-routed: $(SEQUENTIAL_VIEWS)
+	for log in 6_eco 6_eco_report_func 6_eco_report_shift; do cp $(LOGS)/$$log.log $(LOGS)/$${log}_first_route.log; done
+	$(ORFS) run RUN_SCRIPT=$(ECO_FLOW)/eco_routed_repair.tcl RUN_LOG_NAME_STEM=6_eco_routed_repair \
+		TOP_FLOW_DIR=$(TOP_FLOW)
 
 report-eco-func report-eco-shift: report-eco-%: $(SEQUENTIAL_VIEWS)
 	$(ORFS) NUM_CORES=4 run RUN_SCRIPT=$(TOP_FLOW)/report_mode.tcl RUN_LOG_NAME_STEM=6_eco_report_$* MODE=$* \

@@ -1,7 +1,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 set block [ord::get_db_block]
-source $::env(RESULTS_DIR)/6_eco_before.tcl
+source $::env(RESULTS_DIR)/6_eco_start.tcl
 
 # PICTURE
 # The top after the ECO with its kept cells in grey and the cells that the ECO added drawn large in red,
