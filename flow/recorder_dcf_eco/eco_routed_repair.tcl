@@ -30,12 +30,13 @@ est::set_parasitics_src placement
 # REPAIR
 # The cones that the ECO added came out of their first route up to 34 ps slower than their placement
 # estimate (fit_pole's clamp and compare, in the development run), so setup is repaired once more on the
-# routed database, to the 10 ps margin of release 1.1's own ECO. Rebuffering stopped there on a net whose
-# guides reach one of its four pins (RSZ-0074), so this repair sizes, swaps and clones only.
+# routed database. With a margin of 10 ps the second route lost 6.5 ps of it again and ended at +4.4 ps,
+# under the ECO's goal of +7.4 ps, so the margin is 20 ps. Rebuffering stopped here on a net whose guides
+# reach one of its four pins (RSZ-0074), so this repair sizes, swaps and clones only.
 remove_fillers
 global_route -start_incremental
 set cells_before [llength [$block getInsts]]
-repair_timing -setup -setup_margin 10 -skip_buffering -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin 20 -skip_buffering -skip_buffer_removal -verbose
 utl::info FLW 1130 "ECO, routed: [expr {[llength [$block getInsts]] - $cells_before}] cells added by the repair."
 
 set reverted 0
