@@ -133,11 +133,11 @@ signoff-eco:
 	$(SIGNOFF) run signoff/recorder_dcf_eco.toml -j $(JOBS) --record --out build/signoff/recorder_dcf_eco; status=$$?; $(call STAMP,end); exit $$status
 
 # The own checks on the ECO's database with release 1.1's tiles. The utilization check reads the top's first
-# placement, which is release 1.1's.
+# placement, which is release 1.1's, and the four-state run reads release 1.2's ID.
 checks-eco:
 	@$(call STAMP,start)
 	$(MAKE) -k $(addprefix check-,$(CHECKS)) TOP_RESULTS=$(ECO_RESULTS) CHECKS_OUT=build/checks_eco \
-		TOP_GDS=$(ECO_RESULTS)/6_final.gds; status=$$?; $(call STAMP,end); exit $$status
+		TOP_GDS=$(ECO_RESULTS)/6_final.gds EXPECTED_ID=44434602; status=$$?; $(call STAMP,end); exit $$status
 
 hold-share-eco:
 	mkdir -p build/checks_eco

@@ -196,6 +196,7 @@ module four_state_tb;
   // SEQUENCE
   // Both resets act together with the clocks running, and are released between clock edges.
   logic [31:0] data;
+  logic [31:0] expected_id;
   logic [1:0]  response;
   logic [7:0]  first_test_bits;
   bit          test_bits_moved;
@@ -223,8 +224,12 @@ module four_state_tb;
       $display("four_state: dec_valid rose %0d cycles after the release", valid_cycle - released);
     end
 
+    // The ID's revision is 1 in release 1.1 and 2 in release 1.2.
+    if (!$value$plusargs("id=%h", expected_id)) begin
+      expected_id = 32'h44434601;
+    end
     axi_read(16'h0000, data, response);
-    if (response !== 2'b00 || data !== 32'h44434601) begin
+    if (response !== 2'b00 || data !== expected_id) begin
       error($sformatf("ID read %h with response %b", data, response));
     end
     axi_read(16'h0084, data, response);
