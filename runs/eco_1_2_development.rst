@@ -168,8 +168,19 @@ branches.
      - 0, 0
      - 0, 0
 
-The own checks on the development run's database are in the release run's
-record, which repeats them.
+``make checks-eco`` on the same database passed flat timing of the row at SS
+and FF, the hierarchy skew at SS and FF, the SLVT share, the pin alignment,
+the utilization, the position strap, the tile layout and the scan shift, in
+which chain 34 now has 842 flops and shifts without error. The four-state run
+failed, because it expected release 1.1's ID:
+
+.. code-block:: text
+
+   four_state: FAIL cycle 85: ID read 44434602 with response 00
+
+The run now takes the expected ID from ``EXPECTED_ID``, which ``checks-eco``
+sets to release 1.2's (``1a9a95d``), and then passes on this netlist. The
+release run was started from ``5ccbe3f``, before that change.
 
 Step times
 ----------
