@@ -111,6 +111,36 @@ Release 1.1 reworked the top's hold repair and ECO:
 | `power_mw` at the bench workload | 129.30 mW | 129.40 mW |
 | top ECO | whole reroute, 22,227 nets | partial reroute, 4,215 nets, one attempt, 18.8 min |
 
+### Release 1.2
+
+Release 1.2 adds a software ceiling on the fitted loop pole (`POLE_LIMIT` at
+0x0024, `CAL_STATUS.pole_limited`, ID revision 2) as an ECO on release 1.1's
+routed top, with the tiles untouched. The frozen design's RTL, bench, model,
+cases, constraints and flow scripts stay as they are, so `make` still builds
+release 1.1. The change is a set of patches in `eco/` (RTL, model, bench),
+which `make eco-sources` applies to a copy under `build/eco/src`, and
+`flow/recorder_dcf_eco` turns it into a layout:
+
+- the RTL of both releases is compared register by register, and the
+  patched netlist's fan-in cones of the changed and new registers, less the
+  logic that release 1.1's routed database still holds, are added to it;
+- every release 1.1 cell keeps its place, and only the cells that the patch
+  leaves without load are removed;
+- the new flops take the clock net of the nearest flop on the same net in
+  the patched netlist and join the top's chain 34;
+- each mode is repaired with its own SDC, release 1.1's partial reroute runs,
+  and the routed result is repaired once more and rerouted.
+
+`signoff/recorder_dcf_eco.toml` judges it with the locked limits, a
+`[frozen]` table that starts from release 1.1's final top and its own goals
+(at most 1,112 added cells, setup at SS at least +7.4 ps, hold positive).
+
+| configuration | run | verdict | open rows |
+|---|---|---|---|
+| `recorder_dcf_eco` | development run (`runs/eco_1_2_development.rst`) | `SIGNOFF FAIL`: setup goal +4.4 ps against +7.4 ps; no record row yet | `recorder_dcf_eco:lvs`, the wells item (tool) |
+
+The release run of the ECO is listed below when it has run.
+
 The views are written by `make handoff` to `build/handoff/` and read back
 there. They are not kept in the repository. The record lists each view of
 the run with its size and the first digits of its sha256, with and without
@@ -134,7 +164,13 @@ share of each level's cells, area and power from sign-off's power report
 netlist, SPEF of each corner, SDC of each mode and corner with every port
 delay as a number, the tile's views for a flat run, the tile-pin alignment
 report, and a read-back of every view). Each step writes its start and end to
-`build/stage_times.log`. It takes hours and runs outside CI. Other targets:
+`build/stage_times.log`. After the top's layout it also builds release 1.2
+(`make eco-layout`), runs `signoff run` on the ECO configuration
+(`make signoff-eco`), the own checks on the ECO's database
+(`make checks-eco`), the hold share and the release 1.2 views
+(`make handoff-eco`, to `build/handoff_1_2`). It takes hours and runs outside
+CI, which runs the ECO configuration's function checks (`make eco-model`,
+`make eco-function`). Other targets:
 `make model`, `make function`, `make tile-place`, `make tile-views`,
 `make top-place`, and each stage in `flow/dcf_tile` and `flow/recorder_dcf`
 (`place`, `cts`, `grt`, `route`, `eco`, `final`, `views`). Every result goes
@@ -167,6 +203,7 @@ from the model's bias measurement (`runs/review_changes.rst`).
 | `flow/` | ORFS configurations and Tcl hooks of both levels |
 | `checks/` | own checks: flat row timing, hierarchy skew, SLVT share, pin alignment, utilization, position strap, tile layout in the top's GDS, four-state and scan shift runs; read-back of the hand-off views |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
+| `eco/` | release 1.2's patches to the RTL, model and bench, and the ECO's design description |
 | `designs/` | design descriptions for `signoff` |
 | `runs/` | run table, run records, pictures, and `run_record.py`, which writes a run record's tables of step times and view digests |
 
@@ -232,3 +269,14 @@ from the model's bias measurement (`runs/review_changes.rst`).
   the placed counts with the requirements' figures.
 - SRAM timing and power rest on the kit's typical-only SRAM views, so paths
   that touch an SRAM and the top's power and IR figures are estimates.
+- The ECO replaces the whole fan-in cone of each changed register bit, so
+  it adds 889 cells for a change of 29 flops: the 32 `s_axi_rdata` flops take
+  a new read multiplexer because one access (a partial-strobe write to
+  0x0024) leaves their next state different, and a net of release 1.1 is
+  reused only where synthesis built the same gates. A match by function, not
+  structure, would shrink it, and the flow has none.
+- The ECO's stages took about 69 minutes in the development run against 61
+  for release 1.1's top from placement to its final database, because each of
+  its two partial reroutes frees a quarter of the top's nets.
+- The repair after routing cannot rebuffer (RSZ-0074 on a net whose guides
+  reach one of its pins), so it sizes and swaps only, to a 20 ps margin.
