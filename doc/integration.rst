@@ -13,7 +13,8 @@ specification.
 
 ``make handoff`` writes the hand-off set to ``build/handoff``. It contains
 the GDS with the tile merged in (each cell stored once), the LEF abstract, SS
-and FF Liberty, the netlist, the SPEF of each corner, an SDC for each mode and
+and FF Liberty, the netlist, the SPEF of each corner (one extraction, see
+below), an SDC for each mode and
 corner, the tile's netlist, SPEF, LEF and Liberty for a flat run of the row,
 and the tile-pin alignment report. The hand-off SDC is written from the routed
 clock tree, so every port delay that the project's SDC hangs on a register's
@@ -24,6 +25,51 @@ block's clock insertion delay and its one combinational arc, from
 ``s_axi_aresetn`` to the handshake outputs. The chip should time the ports
 against these views, and treat the budgets below as the conditions under
 which the views hold.
+
+Release 1.2
+-----------
+
+Release 1.2 adds the pole ceiling (``POLE_LIMIT`` at 0x0024,
+``CAL_STATUS.pole_limited`` and ID revision 2, in the interface description)
+as an ECO on release 1.1's routed top. The tiles, the outline, the pins, the
+power grid, the clock tree's buffers and every cell that release 1.1 placed
+are unchanged, apart from 450 cells that the patch left without load, which
+were removed. ``make signoff`` builds release 1.1 and then the ECO, and
+``make handoff-eco`` writes release 1.2's views to ``build/handoff_1_2`` in
+the same set as release 1.1's. Every figure in these notes holds for release
+1.1, and for release 1.2 except where the table below gives another.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.1
+     - release 1.2
+     - run
+   * - ``ID``
+     - 0x44434601
+     - 0x44434602
+     - bench
+   * - word 0x0024
+     - unmapped, DECERR
+     - ``POLE_LIMIT``, reset 0x3FFF
+     - bench
+   * - top flops on ``scan_in[34]`` to ``scan_out[34]``
+     - 813
+     - 842, the new flops after ``u_calibration.window_data[5]``
+     - own check ``scan_shift``, ECO development run
+   * - top cells, final
+     - 19,471 placed
+     - 20,015 placed (994 added, 450 removed)
+     - ECO development run
+   * - top setup at SS, hold at FF
+     - +11.4 ps, +7.6 ps
+     - +4.4 ps, +8.5 ps (setup under the ECO's goal of +7.4 ps)
+     - ECO development run
+
+The slow and the fast SPEF of the top are one extraction, in both releases,
+because the kit has one set of RC rules. The corners differ in their Liberty
+and derates only.
 
 Outline
 -------

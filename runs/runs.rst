@@ -474,3 +474,25 @@ are the flow's report, which signoff confirmed for the final database.
      - 0 router violations, drc passed
      - 19,365 top cells, 584 hold buffers
      - 2,822 um2 of top cells
+   * - Release 1.2 ECO, development run, first partial reroute (6,476 nets, one attempt)
+     - recorder_dcf
+     - 12
+     - routed, flow report on its extraction
+     - -22.7
+     - -182.2
+     - +9.6 ps at FF
+     - none
+     - 0 router violations
+     - 994 cells added, 450 removed
+     - 
+   * - Release 1.2 ECO, development run, after the repair on the routed database (margin 10 ps) and a second partial reroute (1,836 nets)
+     - recorder_dcf
+     - 12
+     - GDS, full signoff run of the ECO configuration (SIGNOFF FAIL: setup goal; open: lvs wells, tool row)
+     - +4.4
+     - 0
+     - +8.5 ps at FF
+     - none
+     - 0 router violations, drc passed
+     - 20,015 placed, 994 added, 450 removed, 5 resized
+     - 2,874 um2 of top cells
