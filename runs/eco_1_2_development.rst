@@ -213,3 +213,15 @@ The ECO's stages took about 69 min in all, against 60.7 min for release 1.1's
 top from the end of placement to its final database in the same rebuild. The
 partial reroutes free a quarter of the top's nets each time, and the detailed
 router spends as long on them as on a whole route.
+
+Picture
+-------
+
+.. image:: recorder_dcf_eco_development.png
+
+The top after the development run's ECO, written by ``eco_picture.tcl``: the
+tiles and SRAMs in green, release 1.1's cells in grey, and the 994 cells that
+the ECO and its repairs added, in red, with their nets' wires.
+The new logic sits east of the SRAM group beside the fit, the core port and
+the register file, and the wires to the east are the AXI read data to its
+port registers.
