@@ -280,3 +280,9 @@ from the model's bias measurement (`runs/review_changes.rst`).
   its two partial reroutes frees a quarter of the top's nets.
 - The repair after routing cannot rebuffer (RSZ-0074 on a net whose guides
   reach one of its pins), so it sizes and swaps only, to a 20 ps margin.
+- One CI rehearsal of the ECO's function checks stopped on the command's
+  own mutant run: `prlimit: failed to execute .../mutants/bench0/test=swap_sequence.sh:
+  Text file busy`, the Linux race between writing a script and a fork in
+  another thread, while a release run loaded the machine. The same commit's
+  next rehearsal passed. It is a fault of the command and is not worked
+  round here.
