@@ -84,17 +84,23 @@ signoff:
 # the detailed route had written its database.
 top-after-tile:
 	$(MAKE) -j1 layout-top
-	$(MAKE) -k -j3 signoff-top checks eco-after-top
-	$(MAKE) -k hold-share
-	$(MAKE) handoff
+	status=0; \
+	$(MAKE) -k -j3 signoff-top checks eco-after-top || status=1; \
+	$(MAKE) -k hold-share || status=1; \
+	$(MAKE) handoff || status=1; \
+	exit $$status
 
 # Release 1.2 is an ECO on release 1.1's routed top. It starts when the top's layout has ended, beside
 # release 1.1's sign-off and own checks.
+# A failing sign-off or own check stops neither the hold share nor the views. The release 1.2 run of 5ccbe3f
+# wrote no views, because the four-state check's failure ended the recipe.
 eco-after-top:
 	$(MAKE) -j1 eco-layout
-	$(MAKE) -k -j2 signoff-eco checks-eco
-	$(MAKE) -k hold-share-eco
-	$(MAKE) handoff-eco
+	status=0; \
+	$(MAKE) -k -j2 signoff-eco checks-eco || status=1; \
+	$(MAKE) -k hold-share-eco || status=1; \
+	$(MAKE) handoff-eco || status=1; \
+	exit $$status
 
 layout:
 	$(MAKE) layout-tile

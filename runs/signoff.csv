@@ -30,3 +30,19 @@ recorder_dcf,setup_slack_ns,0.011363
 recorder_dcf,synth_cells,16790
 recorder_dcf,timed_endpoints,17772
 recorder_dcf,wire_length_um,219728
+recorder_dcf_eco,bench_cycles,2550
+recorder_dcf_eco,bench_latency_cycles,34
+recorder_dcf_eco,bench_samples_per_cycle,8
+recorder_dcf_eco,cell_area_um2,2873.89
+recorder_dcf_eco,core_area_um2,97315.6
+recorder_dcf_eco,die_area_um2,98681.2
+recorder_dcf_eco,excepted_endpoints,578
+recorder_dcf_eco,exceptions,14
+recorder_dcf_eco,hold_slack_ns,0.009135
+recorder_dcf_eco,max_delays_ns,12.7127
+recorder_dcf_eco,period_ns,0.904224
+recorder_dcf_eco,power_mw,129.444
+recorder_dcf_eco,setup_slack_ns,0.013361
+recorder_dcf_eco,synth_cells,17055
+recorder_dcf_eco,timed_endpoints,17888
+recorder_dcf_eco,wire_length_um,228153
