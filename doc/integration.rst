@@ -57,15 +57,15 @@ the same set as release 1.1's. Every figure in these notes holds for release
    * - top flops on ``scan_in[34]`` to ``scan_out[34]``
      - 813
      - 842, the new flops after ``u_calibration.window_data[5]``
-     - own check ``scan_shift``, ECO development run
+     - own check ``scan_shift``, run of ``5ccbe3f``
    * - top cells, final
      - 19,471 placed
-     - 20,015 placed (994 added, 450 removed)
-     - ECO development run
+     - 20,016 placed (995 added, 450 removed)
+     - Top sign-off of release 1.2, run of ``5ccbe3f``
    * - top setup at SS, hold at FF
      - +11.4 ps, +7.6 ps
-     - +4.4 ps, +8.5 ps (setup under the ECO's goal of +7.4 ps)
-     - ECO development run
+     - +13.4 ps, +9.1 ps
+     - Top sign-off of release 1.2, run of ``5ccbe3f``
 
 The slow and the fast SPEF of the top are one extraction, in both releases,
 because the kit has one set of RC rules. The corners differ in their Liberty

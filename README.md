@@ -137,9 +137,15 @@ which `make eco-sources` applies to a copy under `build/eco/src`, and
 
 | configuration | run | verdict | open rows |
 |---|---|---|---|
-| `recorder_dcf_eco` | development run (`runs/eco_1_2_development.rst`) | `SIGNOFF FAIL`: setup goal +4.4 ps against +7.4 ps; no record row yet | `recorder_dcf_eco:lvs`, the wells item (tool) |
+| `recorder_dcf_eco` | run of `5ccbe3f` (`runs/release_1_2.rst`) | `SIGNOFF OPEN`, not signed off: every check and goal passes, setup +13.4 ps SS, hold +9.1 ps FF, 995 cells added, 450 removed, none moved | `recorder_dcf_eco:lvs`, the wells item (tool) |
+| `recorder_dcf_eco` | development run (`runs/eco_1_2_development.rst`) | `SIGNOFF FAIL`: setup goal +4.4 ps against +7.4 ps, with a 10 ps margin in the repair after routing | the same |
 
-The release run of the ECO is listed below when it has run.
+Release 1.2 is not yet released. In the run of `5ccbe3f` the own four-state
+check on the ECO's database failed, because it expected release 1.1's ID
+(fixed in `1a9a95d`), and that failure stopped the run before the hold shares
+and the views of both releases (fixed since). One `make signoff` of one
+commit that passes all of it has still to be made. The targets table above
+keeps release 1.1's figures until then.
 
 The views are written by `make handoff` to `build/handoff/` and read back
 there. They are not kept in the repository. The record lists each view of
