@@ -95,6 +95,11 @@ row at SS and FF, hierarchy skew at SS and FF, SLVT share, pin alignment,
 utilization, position strap, tile layout and scan shift (chain 34 with 842
 flops) pass; four-state fails as above.
 
+The hand-made steps after the run: the hold share of release 1.2's top is
+676 hold buffers (release 1.1's 584 and 92 of the ECO's repairs), 49.3 um2,
+and both releases' views were written (``build/handoff``,
+``build/handoff_1_2``) and read back with ``handoff_readback: PASS``.
+
 Step times
 ----------
 
