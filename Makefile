@@ -12,7 +12,7 @@ TOP_RESULTS := build/recorder_dcf/results/asap7/recorder_dcf/base
 .PHONY: test model function tile-ci top-synth early tile-place tile-views top-place layout layout-tile layout-top \
 	top-after-tile signoff signoff-tile \
 	signoff-top checks hold-share handoff clean eco-sources eco-model eco-function \
-	eco-after-top eco-layout signoff-eco checks-eco hold-share-eco handoff-eco
+	eco-after-top eco-layout signoff-eco checks-eco hold-share-eco handoff-eco eco-record
 
 # CI
 test: model function tile-ci top-synth early eco-model eco-function
@@ -151,6 +151,12 @@ hold-share-eco:
 
 handoff-eco:
 	$(MAKE) handoff HANDOFF=build/handoff_1_2 WORK=$(ECO_WORK)
+
+# The tables of the release record: release 1.1's cells that the ECO removed or resized, its new cells with
+# the hold buffers by endpoint, and the nets that the reroute's freeing rule reaches. Run after the ECO's
+# layout; not part of the sign-off.
+eco-record:
+	$(MAKE) -C flow/recorder_dcf_eco record WORK=$(abspath $(ECO_WORK)) RECORD_DIR=$(abspath build/eco_record)
 
 # OWN CHECKS
 # Reports go to build/checks. The flat runs read the final netlists and SPEF of both levels.

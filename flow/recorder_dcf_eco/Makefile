@@ -22,7 +22,7 @@ ORFS := $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ECO_FLO
 
 include $(COMMON)/liberty.mk
 
-.PHONY: layout synth cones netlist shift route repair-routed report-eco-func report-eco-shift final stream report picture
+.PHONY: layout synth cones netlist shift route repair-routed report-eco-func report-eco-shift final stream report picture record
 
 # The ECO runs from the patched RTL's synthesis to a streamed GDS. Each step starts from what the one
 # before wrote, so a step can be run again alone.
@@ -132,3 +132,10 @@ report: $(SEQUENTIAL_VIEWS)
 
 picture:
 	$(ORFS) run RUN_SCRIPT=$(ECO_FLOW)/eco_picture.tcl RUN_LOG_NAME_STEM=6_eco_picture COMMON_DIR=$(COMMON)
+
+# RECORD
+# The tables of what the ECO changed, for the release record (eco_record.tcl). Not part of the layout.
+RECORD_DIR ?= $(WORK)/record
+record: $(SEQUENTIAL_VIEWS)
+	$(ORFS) NUM_CORES=4 run RUN_SCRIPT=$(ECO_FLOW)/eco_record.tcl RUN_LOG_NAME_STEM=6_eco_record \
+		TOP_FLOW_DIR=$(TOP_FLOW) RECORD_DIR=$(RECORD_DIR)
