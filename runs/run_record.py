@@ -252,9 +252,70 @@ def eco_record(record, logs, report):
     return "\n".join(out)
 
 
+# FIGURES BEFORE AND AFTER
+# Sign-off's figures of the tile, release 1.1's top and release 1.2's top, and the own checks' row timing and
+# hierarchy skew on each top, from one build folder.
+
+def signoff_figures(build, name):
+    import json
+    path = os.path.join(build, "signoff", name, "report.json")
+    if not os.path.isfile(path):
+        fail(f"no {path}")
+    report = json.load(open(path))
+    return report["verdict"], report["figures"]
+
+
+def check_line(path, pattern):
+    if not os.path.isfile(path):
+        fail(f"no {path}")
+    match = re.search(pattern, open(path).read())
+    if not match:
+        fail(f"{path}: no line matching {pattern}")
+    return match.groups()
+
+
+def compare_rows(build):
+    levels = [("dcf_tile", None), ("recorder_dcf", "checks"), ("recorder_dcf_eco", "checks_eco")]
+    data = {name: signoff_figures(build, name) for name, _ in levels}
+
+    def ps(value):
+        return f"{value * 1000:+.1f} ps"
+
+    rows = [["verdict"] + [data[name][0] for name, _ in levels]]
+    for key, label in (("setup_slack_func_SS_ns", "setup at SS, func"), ("setup_slack_shift_SS_ns", "setup at SS, shift"),
+                       ("setup_slack_func_FF_ns", "setup at FF, func"), ("hold_slack_func_FF_ns", "hold at FF, func"),
+                       ("hold_slack_shift_FF_ns", "hold at FF, shift"), ("hold_slack_func_SS_ns", "hold at SS, func"),
+                       ("hold_slack_shift_SS_ns", "hold at SS, shift")):
+        rows.append([label] + [ps(data[name][1][key]) for name, _ in levels])
+    for key, label, form in (("placed_cells", "placed cells", "{:,.0f}"), ("cell_area_um2", "cell_area_um2", "{:,.1f}"),
+                             ("power_mw", "power_mw", "{:.2f}"), ("ir_drop_pct", "static drop, %", "{:.2f}"),
+                             ("clock_skew_ns", "clock skew", None), ("port_skew_ns", "port skew", None)):
+        values = []
+        for name, _ in levels:
+            value = data[name][1].get(key)
+            if value is None:
+                values.append("none")
+            elif form is None:
+                values.append(f"{value * 1000:.1f} ps")
+            else:
+                values.append(form.format(value))
+        rows.append([label] + values)
+    for corner, label in (("slow", "SS"), ("fast", "FF")):
+        row = [f"row at {label}: setup, hold (own check)", ""]
+        skew = [f"hierarchy skew at {label} (own check)", ""]
+        for name, folder in levels[1:]:
+            setup, hold = check_line(os.path.join(build, folder, f"flat_timing_{corner}.rpt"),
+                                     r"row: worst setup slack (-?[\d.]+) ps .*worst hold slack (-?[\d.]+) ps")
+            row.append(f"{float(setup):+.1f} ps, {float(hold):+.1f} ps")
+            spread, = check_line(os.path.join(build, folder, f"clock_skew_{corner}.rpt"), r"row: spread ([\d.]+) ps")
+            skew.append(f"{spread} ps")
+        rows += [row, skew]
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("part", choices=["steps", "views", "eco", "eco-record"])
+    parser.add_argument("part", choices=["steps", "views", "eco", "eco-record", "figures"])
     parser.add_argument("folder", help="build folder for steps, hand-off folder for views, ECO results for eco")
     args = parser.parse_args()
 
@@ -266,6 +327,10 @@ def main():
                 continue
             print(f"\n{folder}\n")
             print(table(["flow step", "start", "end", "wall time"], flow_steps(args.folder, folder, level)))
+    elif args.part == "figures":
+        # FOLDER is the build folder.
+        print(table(["figure", "dcf_tile", "recorder_dcf (release 1.1)", "recorder_dcf_eco (release 1.2)"],
+                    compare_rows(args.folder)))
     elif args.part == "eco-record":
         # FOLDER is the build folder.
         print(eco_record(os.path.join(args.folder, "eco_record"),
