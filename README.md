@@ -176,7 +176,10 @@ report, and a read-back of every view). Each step writes its start and end to
 (`make checks-eco`), the hold share and the release 1.2 views
 (`make handoff-eco`, to `build/handoff_1_2`). It takes hours and runs outside
 CI, which runs the ECO configuration's function checks (`make eco-model`,
-`make eco-function`). Other targets:
+`make eco-function`). After the run, `make eco-record` lists what the ECO
+changed in release 1.1's top (`build/eco_record`), and `runs/run_record.py`
+turns it, the step times, the figures of both releases and the view digests
+into the record's tables. Other targets:
 `make model`, `make function`, `make tile-place`, `make tile-views`,
 `make top-place`, and each stage in `flow/dcf_tile` and `flow/recorder_dcf`
 (`place`, `cts`, `grt`, `route`, `eco`, `final`, `views`). Every result goes
@@ -211,7 +214,7 @@ from the model's bias measurement (`runs/review_changes.rst`).
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `eco/` | release 1.2's patches to the RTL, model and bench, and the ECO's design description |
 | `designs/` | design descriptions for `signoff` |
-| `runs/` | run table, run records, pictures, and `run_record.py`, which writes a run record's tables of step times and view digests |
+| `runs/` | run table, run records, pictures, and `run_record.py`, which writes a run record's tables of step times, view digests, both releases' figures and the ECO's changes |
 
 ## Open items
 
