@@ -215,7 +215,15 @@ def eco_record(record, logs, report):
     added = read_tsv(os.path.join(record, "eco_added.tsv"))
     kinds = {}
     for row in added:
-        kinds[row["kind"]] = kinds.get(row["kind"], 0) + 1
+        kind = row["kind"]
+        if kind == "other":
+            if row["cell"].startswith("eco_"):
+                kind = "logic of the changed registers' cones"
+            elif row["cell"].startswith(("rebuffer", "wire")):
+                kind = "buffers of the netlist session's repair"
+            elif row["cell"].startswith("clone"):
+                kind = "clone of the repair after routing"
+        kinds[kind] = kinds.get(kind, 0) + 1
     out.append(f"New cells: {len(added)}: " + ", ".join(f"{count} {name}" for name, count in sorted(kinds.items())) + ".\n")
     flops = sorted(row["cell"].replace("\\", "") for row in added if row["kind"] == "flop")
     out.append("New flops: " + ", ".join(f"``{name}``" for name in flops) + ".\n")
@@ -229,7 +237,7 @@ def eco_record(record, logs, report):
             slack = float(row["hold_slack_ps"])
             if entry[1] is None or slack < entry[1][0]:
                 entry[1] = (slack, row["hold_endpoint"])
-    out.append(table(["new hold buffers by endpoint", "buffers", "worst hold path through one at FF ends at"],
+    out.append(table(["new hold buffers by endpoint", "buffers", "worst hold path through one ends at"],
                      [[name, str(count), f"``{worst[1]}`` ({worst[0]:.1f} ps)" if worst else "none"]
                       for name, (count, worst) in sorted(classes.items())]))
     nets = {row["class"]: int(row["nets"]) for row in read_tsv(os.path.join(record, "eco_nets.tsv"))}

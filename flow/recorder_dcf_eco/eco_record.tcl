@@ -28,6 +28,17 @@ proc table_file {name header} {
   return $file
 }
 
+# The search gives the worst path of each path group, so the worst of those is taken.
+proc worst_of {path_ends} {
+  set worst ""
+  foreach path_end $path_ends {
+    if {$worst eq "" || [get_property $path_end slack] < [get_property $worst slack]} {
+      set worst $path_end
+    }
+  }
+  return $worst
+}
+
 proc worst_through {inst delay corner} {
   set pins {}
   foreach iterm [$inst getITerms] {
@@ -38,7 +49,7 @@ proc worst_through {inst delay corner} {
   if {$pins eq {}} {
     return [list none - -]
   }
-  set path_end [lindex [find_timing_paths -path_delay $delay -corner $corner -through $pins -group_path_count 1] 0]
+  set path_end [worst_of [find_timing_paths -path_delay $delay -corner $corner -through $pins -group_path_count 1]]
   if {$path_end eq ""} {
     return [list none - -]
   }
@@ -112,7 +123,7 @@ foreach inst $srams {
 
 proc hold_class {inst} {
   upvar #0 channel_of channel_of
-  set path_end [lindex [find_timing_paths -path_delay min -through [get_pins "[$inst getName]/Y"] -group_path_count 1] 0]
+  set path_end [worst_of [find_timing_paths -path_delay min -through [get_pins "[$inst getName]/Y"] -group_path_count 1]]
   if {$path_end eq ""} {
     return [list "no path" - -]
   }
