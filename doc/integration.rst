@@ -34,9 +34,11 @@ Release 1.2 adds the pole ceiling (``POLE_LIMIT`` at 0x0024,
 as an ECO on release 1.1's routed top. The tiles, the outline, the pins, the
 power grid, the clock tree's buffers and every cell that release 1.1 placed
 are unchanged, apart from 450 cells that the patch left without load, which
-were removed. ``make signoff`` builds release 1.1 and then the ECO, and
-``make handoff-eco`` writes release 1.2's views to ``build/handoff_1_2`` in
-the same set as release 1.1's. Every figure in these notes holds for release
+were removed, and 20 that the ECO's timing repairs gave the SLVT master of the
+same cell in place (listed in the release 1.2 run record). ``make signoff``
+builds release 1.1 and then the ECO, and ``make handoff-eco`` writes
+release 1.2's views to ``build/handoff_1_2`` in the same set as release
+1.1's. Every figure in these notes holds for release
 1.1, and for release 1.2 except where the table below gives another.
 
 .. list-table::
@@ -57,15 +59,39 @@ the same set as release 1.1's. Every figure in these notes holds for release
    * - top flops on ``scan_in[34]`` to ``scan_out[34]``
      - 813
      - 842, the new flops after ``u_calibration.window_data[5]``
-     - own check ``scan_shift``, run of ``5ccbe3f``
+     - own check ``scan_shift``, release run of ``d909994``
    * - top cells, final
      - 19,471 placed
-     - 20,016 placed (995 added, 450 removed)
-     - Top sign-off of release 1.2, run of ``5ccbe3f``
+     - 20,016 placed (995 added, 450 removed, 20 given an SLVT master in place)
+     - Top sign-off of release 1.2, release run of ``d909994``
    * - top setup at SS, hold at FF
      - +11.4 ps, +7.6 ps
      - +13.4 ps, +9.1 ps
-     - Top sign-off of release 1.2, run of ``5ccbe3f``
+     - Top sign-off of release 1.2, release run of ``d909994``
+   * - worst hold at FF
+     - +7.6 ps, ``adc_stage2[6]`` into the feeder's port register
+     - +9.1 ps, the same port and the correlation SRAM's address
+     - Top sign-off of release 1.2, release run of ``d909994``
+   * - arrival at the ``s_axi_aclk`` registers, SS and FF
+     - 400.6 to 412.1 ps, 234.7 to 243.9 ps
+     - 406.7 to 417.8 ps, 239.0 to 247.8 ps
+     - route report of each top, release run of ``d909994``
+   * - arrival at the SRAM clock pins, SS and FF
+     - 385.0 to 399.3 ps, 219.9 to 236.3 ps
+     - 385.8 to 400.0 ps, 220.6 to 236.8 ps
+     - route report of each top, release run of ``d909994``
+   * - skew over every register and SRAM clock pin of the row, SS and FF
+     - 78.3 ps, 54.9 ps
+     - 79.1 ps, 54.5 ps
+     - own checks on each top, release run of ``d909994``
+   * - port skew of the ``clk`` port registers at SS (limit 45.2 ps)
+     - 30.5 ps
+     - 29.6 ps
+     - Top sign-off of each release, release run of ``d909994``
+   * - one block at the bench workload
+     - 129.40 mW
+     - 129.44 mW
+     - Top sign-off of each release, release run of ``d909994``
 
 The slow and the fast SPEF of the top are one extraction, in both releases,
 because the kit has one set of RC rules. The corners differ in their Liberty

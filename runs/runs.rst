@@ -507,3 +507,14 @@ are the flow's report, which signoff confirmed for the final database.
      - 0 router violations, drc passed
      - 20,016 placed, 995 added, 450 removed, 20 resized
      - 2,874 um2 of top cells
+   * - Release 1.2 run of d909994, the release: ECO after the repair on the routed database (margin 20 ps) and a second partial reroute (4,021 nets), both reroutes in one attempt
+     - recorder_dcf
+     - 12
+     - GDS, full signoff run of the ECO configuration (SIGNOFF OPEN: lvs wells, tool row); every own check, hold share and view read-back passed
+     - +13.4
+     - 0
+     - +9.1 ps at FF
+     - none
+     - 0 router violations, drc passed
+     - 20,016 placed, 995 added, 450 removed, 20 resized
+     - 2,874 um2 of top cells

@@ -9,27 +9,34 @@ capture into SRAM, sign-data correlator, LMS fit and coefficient calculator).
 It is built on ASAP7 as eight identical hardened tiles (`dcf_tile`, one lane
 each) in a row under a top level (`recorder_dcf`) that holds the feeder, the
 calibration engine with six SRAMs, the coefficient writer and an AXI4-Lite
-register file.
+register file. The delivered design is release 1.2: release 1.1's routed top
+with a software ceiling on the fitted loop pole added as a functional ECO,
+and release 1.1's tiles.
 
-![Top level after routing and its ECO, release 1.1](runs/recorder_dcf_route_1_1.png)
+![Top level of release 1.2 after routing and the pole-ceiling ECO, run of d909994](runs/recorder_dcf_route_1_2.png)
 
 The tile is signed off: `signoff run` on its final database ends with
 `SIGNOFF PASS dcf_tile`. The top is **not signed off**. Its `signoff run`
-ends with `SIGNOFF OPEN`, because every check passes but one item of lvs,
-the wells item. That item is a fault of the command, listed in
-`signoff/pending` with the own check that stands in. Both verdicts come from
-the release 1.1 run (`runs/release_1_1.rst`), one uninterrupted
-`make signoff` of commit `19abcd7` from a fresh clone, which also ran every
-own check (all pass) and wrote the hand-off views.
+(configuration `recorder_dcf_eco`) ends with `SIGNOFF OPEN`, because every
+check and goal passes but one item of lvs, the wells item. That item is a
+fault of the command, listed in `signoff/pending` with the own check that
+stands in. Both verdicts come from the release 1.2 run
+(`runs/release_1_2.rst`), one uninterrupted `make signoff` of commit
+`d909994` from a fresh clone, which also built and signed release 1.1's top
+(the same verdict), ran every own check on both tops (all pass) and wrote
+and read back both releases' hand-off views.
 
 ## Targets
 
-Figures are from the release 1.1 run (`runs/release_1_1.rst`): `make
-signoff` on a fresh clone of `19abcd7` with an empty build folder and an
-empty environment, eight threads a level. "Tile sign-off" and "Top sign-off"
-are its `signoff run` on each level's final database, and "own checks" its
-`make checks` on both final databases. Slack is at SS with 27 ps setup and
-8 ps hold uncertainty and 5% derates; hold is also at FF.
+Figures are from the release 1.2 run (`runs/release_1_2.rst`): `make
+signoff` on a fresh clone of `d909994` with an empty build folder and an
+empty environment, eight threads a level. "Tile sign-off" is its `signoff
+run` on the tile's final database, "Top sign-off" its `signoff run` of the
+`recorder_dcf_eco` configuration on release 1.2's final top, and "own
+checks" its `make checks-eco` on release 1.2's top with the tile. Release
+1.1's figures from the same run are in the section Release. Slack is at SS
+with 27 ps setup and 8 ps hold uncertainty and 5% derates; hold is also at
+FF.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -38,17 +45,17 @@ are its `signoff run` on each level's final database, and "own checks" its
 | bit-exact output | against the model | all lanes of every bench run on the RTL, and of every gate-level run on the synthesised and final netlists of both levels | Tile sign-off, Top sign-off |
 | setup, tile | met | +12.45 ps SS (func); every mode and corner met | Tile sign-off |
 | hold, tile | met | +8.97 ps FF, +15.8 ps SS, func and shift | Tile sign-off |
-| setup, top | met | +11.4 ps SS (func); every mode and corner met | Top sign-off |
-| hold, top | met | +7.6 ps FF, +15.4 ps SS, func and shift | Top sign-off |
-| tile-to-tile flat timing, full row | met | SS: setup +11.4 ps, hold +20.6 ps; FF: setup +277.0 ps, hold +6.9 ps (tile-to-tile links alone: setup +115.4 ps SS, hold +29.7 ps FF) | own check `flat_timing` |
-| skew across the hierarchy | 100 ps | 78.3 ps SS, 54.9 ps FF over every register and SRAM clock pin of the row | own check `clock_skew` |
-| clock skew inside each level | | tile 33.6 ps, top 54.0 ps (signoff clocks); port skew tile 19.3 ps, top 30.5 ps (limit 45.2 ps) | Tile sign-off, Top sign-off |
-| SLVT share | at most 25% of cells | tile 7.2%, top 4.0%, row 6.9% of 217,303 cells | own check `slvt_share` |
+| setup, top | met | +13.4 ps SS (func); every mode and corner met | Top sign-off |
+| hold, top | met | +9.1 ps FF, +16.1 ps SS, func and shift | Top sign-off |
+| tile-to-tile flat timing, full row | met | SS: setup +13.3 ps, hold +19.7 ps; FF: setup +272.3 ps, hold +6.7 ps (tile-to-tile links alone: setup +115.4 ps SS, hold +29.7 ps FF) | own check `flat_timing` |
+| skew across the hierarchy | 100 ps | 79.1 ps SS, 54.5 ps FF over every register and SRAM clock pin of the row | own check `clock_skew` |
+| clock skew inside each level | | tile 33.6 ps, top 55.1 ps (signoff clocks); port skew tile 19.3 ps, top 29.6 ps (limit 45.2 ps) | Tile sign-off, Top sign-off |
+| SLVT share | at most 25% of cells | tile 7.2%, top 4.2%, row 6.9% of 217,848 cells | own check `slvt_share` |
 | facing tile pins | zero offset | 756 of 756 pairs at zero offset | own check `pin_alignment` |
-| utilization, top | 56% at first placement | 55.8% placed (own check) | own check `utilization` |
+| utilization, top | 56% at first placement | 55.8% at release 1.1's first placement, which the ECO keeps | own check `utilization` |
 | outline, top | at most 99,800 um2 | 98,681 um2 (361.152 x 273.24 um) | Top sign-off (goal) |
 | DRC, LVS | clean | tile: drc and lvs pass; top: drc passes (0), lvs open on the wells item only (tool) | Tile sign-off, Top sign-off |
-| top size | about 16,000 cells | 17,556 placed, 19,365 routed (584 of them hold buffers) | release 1.1 run |
+| top size | about 16,000 cells | 17,556 at release 1.1's first placement; 20,016 placed cells at sign-off, 19,910 logic cells in the route report (676 of them hold buffers) | Top sign-off, release 1.2 run |
 | input delay, ADC codes | 362 ps | in the SDC, held by `signoff` sdc and `--early` | Top sign-off, CI |
 | output delay, test bits | 362 ps | in the SDC | Top sign-off, CI |
 | output delay, decimator | 407 ps | in the SDC | Top sign-off, CI |
@@ -56,28 +63,38 @@ are its `signoff run` on each level's final database, and "own checks" its
 | static IR drop | 2% top, 1% tile | top 1.55% (10.9 mV, estimate: typical-only SRAM power), tile 0.39% (2.8 mV) | Top sign-off, Tile sign-off |
 | utilization, tile | 62% at first placement | 62.1% placed (3,047 um2 of cells and taps in a 4,909 um2 core), 66.1% routed | own check `utilization`, Tile sign-off |
 | outline, tile | at most 5,360 um2 | 5,255 um2 (38.016 x 138.24 um) | Tile sign-off (goal) |
-| tile size | about 22,000 cells | 24,729 routed | release 1.1 run |
+| tile size | about 22,000 cells | 24,729 routed | Tile sign-off |
 
 ## Sizes
 
 | level | die | core | cells, final | cell area, final |
 |---|---|---|---|---|
 | `dcf_tile` | 38.016 x 138.24 um | 36.072 x 136.08 um (4,909 um2) | 24,729 | 3,210 um2 |
-| `recorder_dcf` | 361.152 x 273.24 um | 358.992 x 271.08 um (97,316 um2, 92,299 um2 less the seven tile channels) | 19,471 top cells, 8 tiles, 6 SRAMs | 2,822 um2 of top cells, 42,042 um2 of tiles, 6,671 um2 of SRAMs |
+| `recorder_dcf`, release 1.2 | 361.152 x 273.24 um | 358.992 x 271.08 um (97,316 um2, 92,299 um2 less the seven tile channels) | 20,016 top cells, 8 tiles, 6 SRAMs | 2,874 um2 of top cells, 42,042 um2 of tiles, 6,671 um2 of SRAMs |
+| `recorder_dcf`, release 1.1 | the same | the same | 19,471 top cells, 8 tiles, 6 SRAMs | 2,822 um2 of top cells |
 
 The tiles stand on a 43.2 um pitch with 5.184 um channels. The SRAM logic
 channels are 12.224, 12.224 and 8.920 um wide.
 
 ## Release
 
-Release 1.1 is the run of `runs/release_1_1.rst`: `make signoff` of commit
-`19abcd7` on a fresh clone, which ran through in 2 h 3 min with nothing pulled
-while it ran. The commits after it add the run's records and change only
-the wording of the hand-off read-back's own report. Release 1.0
-(`runs/closure_run3.rst`) is rebuilt from commit `a5c15df`.
+Release 1.2 is the run of `runs/release_1_2.rst`: `make signoff` of commit
+`d909994` on a fresh clone, which ran through in 3 h 15 min with nothing
+pulled while it ran, and built the tile, release 1.1's top and the ECO that
+makes release 1.2. The commits after `d909994` add the run's records and
+record tools only: `make eco-record` and `runs/run_record.py eco-record` and
+`figures` (`8859766`, `ef24802`), which read a finished build and are not
+part of `make signoff`, and the records, pictures and texts of the run; the
+pending list's reasons name this run's well count. Release 1.1 is the run of
+`runs/release_1_1.rst`, `make signoff` of commit `19abcd7`; the release 1.2
+run rebuilt release 1.1's views, each one equal to that run's in size and
+digest with the dates blanked. Release 1.0 (`runs/closure_run3.rst`) is
+rebuilt from commit `a5c15df`.
 
 | level | release | verdict | open rows |
 |---|---|---|---|
+| `dcf_tile` | 1.2 (release 1.1's tile) | `SIGNOFF PASS` | none |
+| `recorder_dcf_eco` | 1.2 | `SIGNOFF OPEN`, not signed off | `recorder_dcf_eco:lvs`, the same wells item (tool; `checks/tile_layout.py` on the ECO's GDS stands in, PASS) |
 | `dcf_tile` | 1.1 | `SIGNOFF PASS` | none |
 | `recorder_dcf` | 1.1 | `SIGNOFF OPEN`, not signed off | `recorder_dcf:lvs`, the wells item: the n-wells inside the eight tile outlines read as reaching no tap, because the command takes taps only from masters that the top instantiates (tool; `checks/tile_layout.py` stands in, PASS) |
 | `dcf_tile` | 1.0 | `SIGNOFF PASS` | none |
@@ -98,18 +115,21 @@ Release 1.1 reworked the top's hold repair and ECO:
 - The hand-off SDCs are written in a fixed order, and the delivered pin
   alignment report names no machine folder.
 
-| figure | release 1.0 | release 1.1 |
-|---|---|---|
-| top setup, SS | +2.6 ps | +11.4 ps |
-| top hold, FF | +8.7 ps | +7.6 ps |
-| row setup SS, hold FF | +2.6 ps, +8.8 ps | +11.4 ps, +6.9 ps |
-| tile setup SS, hold FF | +19.5 ps, +9.2 ps | +12.45 ps, +8.97 ps |
-| skew across the hierarchy, SS | 86.4 ps | 78.3 ps |
-| top hold buffers | 2,236 (1,421 in the SRAM channels, 61 scan, 754 other) | 584 (136 in the SRAM channels, 111 scan, 325 `s_axi_aclk` to `clk`, 12 other) |
-| top cells placed, routed | 17,281, 20,755 | 17,556, 19,365 |
-| top `cell_area_um2` | 2,925.1 um2 | 2,821.7 um2 |
-| `power_mw` at the bench workload | 129.30 mW | 129.40 mW |
-| top ECO | whole reroute, 22,227 nets | partial reroute, 4,215 nets, one attempt, 18.8 min |
+| figure | release 1.0 | release 1.1 | release 1.2 |
+|---|---|---|---|
+| top setup, SS | +2.6 ps | +11.4 ps | +13.4 ps |
+| top hold, FF | +8.7 ps | +7.6 ps | +9.1 ps |
+| row setup SS, hold FF | +2.6 ps, +8.8 ps | +11.4 ps, +6.9 ps | +13.3 ps, +6.7 ps |
+| tile setup SS, hold FF | +19.5 ps, +9.2 ps | +12.45 ps, +8.97 ps | the same tile |
+| skew across the hierarchy, SS | 86.4 ps | 78.3 ps | 79.1 ps |
+| top hold buffers | 2,236 (1,421 in the SRAM channels, 61 scan, 754 other) | 584 (136 in the SRAM channels, 111 scan, 325 `s_axi_aclk` to `clk`, 12 other) | 676 (137 in the SRAM channels, 174 scan, 346 `s_axi_aclk` to `clk`, 19 other), by the route report's count |
+| top cells placed, routed | 17,281, 20,755 | 17,556, 19,365 | release 1.1's placement, 19,910 routed |
+| top `cell_area_um2` | 2,925.1 um2 | 2,821.7 um2 | 2,873.9 um2 |
+| `power_mw` at the bench workload | 129.30 mW | 129.40 mW | 129.44 mW |
+| top ECO | whole reroute, 22,227 nets | partial reroute, 4,215 nets, one attempt, 18.8 min | two partial reroutes, 6,476 and 4,021 nets, one attempt each, 24.0 and 24.9 min of detailed routing |
+
+Release 1.1's figures are from its own run; the release 1.2 run rebuilt
+release 1.1's top with the same sign-off figures.
 
 ### Release 1.2
 
@@ -137,15 +157,14 @@ which `make eco-sources` applies to a copy under `build/eco/src`, and
 
 | configuration | run | verdict | open rows |
 |---|---|---|---|
-| `recorder_dcf_eco` | run of `5ccbe3f` (`runs/release_1_2.rst`) | `SIGNOFF OPEN`, not signed off: every check and goal passes, setup +13.4 ps SS, hold +9.1 ps FF, 995 cells added, 450 removed, none moved | `recorder_dcf_eco:lvs`, the wells item (tool) |
+| `recorder_dcf_eco` | release run of `d909994` (`runs/release_1_2.rst`) | `SIGNOFF OPEN`, not signed off: every check and goal passes, setup +13.4 ps SS, hold +9.1 ps FF, 995 cells added, 450 removed, 20 resized (threshold voltage swaps), none moved | `recorder_dcf_eco:lvs`, the wells item (tool) |
+| `recorder_dcf_eco` | run of `5ccbe3f`, the first attempt (`runs/release_1_2.rst`) | the same verdict and figures; the run stopped before the hold shares and views after the own four-state check expected release 1.1's ID | the same |
 | `recorder_dcf_eco` | development run (`runs/eco_1_2_development.rst`) | `SIGNOFF FAIL`: setup goal +4.4 ps against +7.4 ps, with a 10 ps margin in the repair after routing | the same |
 
-Release 1.2 is not yet released. In the run of `5ccbe3f` the own four-state
-check on the ECO's database failed, because it expected release 1.1's ID
-(fixed in `1a9a95d`), and that failure stopped the run before the hold shares
-and the views of both releases (fixed since). One `make signoff` of one
-commit that passes all of it has still to be made. The targets table above
-keeps release 1.1's figures until then.
+The record of the run lists what the ECO changed in release 1.1's top: the
+20 resized cells with the worst path through each, the 450 removed cells by
+master, the 29 new flops, the 92 new hold buffers by endpoint, and the nets
+that each partial reroute freed.
 
 The views are written by `make handoff` to `build/handoff/` and read back
 there. They are not kept in the repository. The record lists each view of
@@ -226,15 +245,20 @@ from the model's bias measurement (`runs/review_changes.rst`).
   `checks/tile_layout.py` shows that the tile in the top's GDS is exactly the
   layout that the tile's sign-off passed. It is listed in `signoff/pending`
   as a fault of the command.
-- The top's and the row's hold at FF (+7.6 and +6.9 ps) and the tile's
-  (+8.97 ps) are positive but under the flows' 10 ps repair margin. The
-  top's worst is an ADC input port, whose stage report reads 4.6 ps more
-  slack than sign-off. The SDC hangs the port delays on the register nearest
+- The top's and the row's hold at FF (release 1.2: +9.1 and +6.7 ps;
+  release 1.1: +7.6 and +6.9 ps) and the tile's (+8.97 ps) are positive but
+  under the flows' 10 ps repair margin. The top's worst in release 1.2 are
+  the ADC input port `adc_stage2[6]` and the correlation SRAM's address, both
+  at +9.1 ps; the row's worst is that SRAM address as the flat run times it.
+  In release 1.1 the top's worst was an ADC input port, whose stage report
+  read 4.6 ps more slack than sign-off. The SDC hangs the port delays on the register nearest
   the mean clock arrival, chosen when it is read, and the stage session
   reads it before the SPEF, so it chooses another register
   (`runs/release_1_1.rst`, section Each mode alone).
 - The paths from the register file's round settings into the calibration
-  engine keep their hold buffers (325 of the top's 584), because only three of
+  engine keep their hold buffers (325 of release 1.1's 584 and 346 of
+  release 1.2's 676, of which 20 of the ECO's on the round's copy of
+  `POLE_LIMIT`), because only three of
   the twelve bench runs start a round, so no waiver can rest on an assertion
   that every run exercises. The tree stage aimed the `s_axi_aclk` registers
   0.3 ps ahead of the tiles' at SS and 10.9 ps at FF on placement estimates,
@@ -242,13 +266,15 @@ from the model's bias measurement (`runs/review_changes.rst`).
   average, 23.7 and 14.2 ps ahead of the mean `clk` register. The lead adds
   to the 58 ps of hold uncertainty between the clocks, and where the routed
   tree loses the aim was not read.
-- The scan class of the top's hold buffers grew from 61 to 111 between the
-  releases. In release 1.1, 54 of the 111 sit on scan hops from one residual
+- The scan class of the top's hold buffers grew from 61 to 111 between
+  releases 1.0 and 1.1, and to 174 in release 1.2, where 66 of the ECO's new
+  buffers end on the new flops' scan inputs. In release 1.1, 54 of the 111 sit on scan hops from one residual
   SRAM bank's registers to another's, each bank behind the taps of its own
   clock gates, and 7 behind `scan_in` ports. Release 1.0's buffers were not
   listed by path, so the growth was not traced further.
 - The top's partial reroute routed clean in its first attempt in the release
-  1.1 run (18.8 minutes, 4,215 nets). In three development runs the first
+  1.1 run (18.8 minutes, 4,215 nets), and both of the ECO's in the release
+  1.2 run. In three development runs the first
   attempt stopped with DRT-1231 on a scan pin of a kept net, whatever nets
   were freed around the changed cells (`runs/top_flow_1_1.rst`), so the make
   target keeps its retry, which frees that pin's net and runs again. The
@@ -284,9 +310,25 @@ from the model's bias measurement (`runs/review_changes.rst`).
   0x0024) leaves their next state different, and a net of release 1.1 is
   reused only where synthesis built the same gates. A match by function, not
   structure, would shrink it, and the flow has none.
-- The ECO's stages took about 69 minutes in the development run against 61
-  for release 1.1's top from placement to its final database, because each of
-  its two partial reroutes frees a quarter of the top's nets.
+- The ECO's layout took 61.1 minutes in the release 1.2 run, about as long
+  as release 1.1's top from synthesis to its final database (63.0 minutes).
+  Most of it is its two partial reroutes (24.0 and 24.9 minutes of detailed
+  routing), which free a fifth to a third of the top's nets (6,476 and 4,021
+  of 21,700): the ECO's cells lie in one dense cluster, and every net of a
+  cell within 3 um of a changed one is freed. A narrower reach stopped the
+  router on DRT-1231 in release 1.1's runs.
+- Five of release 1.1's cells on `u_fit.sum[31]` to `fit_pole[8]` were
+  swapped to SLVT by one of the ECO's two timing repairs, and the worst path
+  through them now has 126.3 ps. The resizer's logs name no cell, so the
+  path that each swap served was not traced (`runs/release_1_2.rst`, section
+  Resized cells).
+- The top's route report classes each hold buffer by the first path group's
+  worst hold path through it, not by the worst of all groups, so its class
+  counts can differ from the rule it states; `make eco-record` takes the
+  worst of all groups. The route reports' change by class between the
+  releases (+1 SRAM channel, +21 `s_axi_aclk` to `clk`, +7 inside one clock,
+  +63 scan) and the record's classes of the 92 new buffers (1, 23, 1, 67)
+  differ (`runs/release_1_2.rst`, section Hold buffers).
 - The repair after routing cannot rebuffer (RSZ-0074 on a net whose guides
   reach one of its pins), so it sizes and swaps only, to a 20 ps margin.
 - One CI rehearsal of the ECO's function checks stopped on the command's
