@@ -83,7 +83,7 @@ Release 1.2 is the run of `runs/release_1_2.rst`: `make signoff` of commit
 pulled while it ran, and built the tile, release 1.1's top and the ECO that
 makes release 1.2. The commits after `d909994` add the run's records and
 record tools only: `make eco-record` and `runs/run_record.py eco-record` and
-`figures` (`8859766`, `ef24802`), which read a finished build and are not
+`figures` (`8859766`, `ef24802`, `c0ac496`), which read a finished build and are not
 part of `make signoff`, and the records, pictures and texts of the run; the
 pending list's reasons name this run's well count. Release 1.1 is the run of
 `runs/release_1_1.rst`, `make signoff` of commit `19abcd7`; the release 1.2
