@@ -865,8 +865,8 @@ through it, the one of the top's steps, so neither release's hold share nor
 views were written. The make target now runs each of those steps whatever
 failed before it. After the run, ``make hold-share hold-share-eco handoff
 handoff-eco`` ran by hand on its build under the same environment. Those
-reports are not part of the run, and the issue's single run of one commit
-therefore still has to be made.
+reports are not part of the run, so a single run of one commit still had to
+be made: the run of ``d909994`` above.
 
 The run repeats the development run's ECO up to the repair after routing: the
 same changed registers, cones, frozen exceptions (identical files), netlist
