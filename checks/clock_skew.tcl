@@ -22,9 +22,14 @@ proc arrival {pin} {
 set arrivals [dict create]
 set clocks [dict create]
 set srams {}
+set spares 0
 foreach pin [all_registers -clock_pins] {
   set cell [get_property [get_cells -of_objects $pin] ref_name]
   if {[string match ICG* $cell]} continue
+  if {[is_spare [get_full_name [get_cells -of_objects $pin]]]} {
+    incr spares
+    continue
+  }
   set name [get_full_name $pin]
   set pin_clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
   if {[llength $pin_clocks] != 1} {
@@ -49,6 +54,7 @@ proc spread {names} {
 }
 
 # WHOLE ROW
+report "$spares clock pins of cells matching $spare_pattern left out, because $spare_reason"
 report [format "%d clocked register pins, of which %d SRAM clock pins; arrival in ps at the %s corner" \
   [dict size $arrivals] [llength $srams] $corner]
 lassign [spread [dict keys $arrivals]] skew early first late last

@@ -18,6 +18,58 @@ proc path_setting {name default} {
   return $value
 }
 
+# SPARE CELLS
+# Spares are matched by their own name, without the hierarchy above it, so that a tile's spares are found
+# in the flat row too.
+set ::spare_pattern [setting SPARE_EXCLUDE spare_*]
+set ::spare_reason "spare flops have their clock, data and scan pins tied low, so they have no clock and no chain"
+
+proc is_spare {instance} {
+  return [string match $::spare_pattern [lindex [split $instance /] end]]
+}
+
+# A pin named by its path, as check_setup lists it. A port has no instance and is never a spare.
+proc is_spare_pin {pin} {
+  return [expr {[regexp {^(.*)/[^/]+$} $pin -> instance] && [is_spare $instance]}]
+}
+
+# check_setup's warnings, each a header and the pins that it lists, with the spare pins taken out. A warning
+# that listed only spare pins is dropped, and one that keeps some says how many. Returns the lines left and
+# the number of spare pins.
+proc setup_warnings {} {
+  sta::redirect_string_begin
+  check_setup -verbose
+  set messages [string trim [sta::redirect_string_end]]
+  set warnings {}
+  foreach line [split $messages "\n"] {
+    if {[string trim $line] eq ""} continue
+    if {[regexp {^\s} $line] && [llength $warnings]} {
+      lset warnings end 1 [concat [lindex $warnings end 1] [list [string trim $line]]]
+    } else {
+      lappend warnings [list [string trim $line] {}]
+    }
+  }
+  set lines {}
+  set spare_pins 0
+  foreach warning $warnings {
+    lassign $warning header items
+    set kept {}
+    foreach item $items {
+      if {[is_spare_pin $item]} {
+        incr spare_pins
+      } else {
+        lappend kept $item
+      }
+    }
+    if {[llength $items] && ![llength $kept]} continue
+    if {[llength $kept] < [llength $items]} {
+      append header " ([llength $kept] not matching $::spare_pattern)"
+    }
+    lappend lines $header {*}$kept
+  }
+  return [list $lines $spare_pins]
+}
+
 proc require_file {path what} {
   if {![file isfile $path]} {
     stop "$what is missing: $path"

@@ -9,14 +9,11 @@ proc ps {seconds} {
 }
 
 # CONSTRAINTS
-sta::redirect_string_begin
-check_setup -verbose
-set setup_messages [string trim [sta::redirect_string_end]]
-foreach line [split $setup_messages "\n"] {
-  if {[string trim $line] ne ""} {
-    fail "check_setup: [string trim $line]"
-  }
+lassign [setup_warnings] setup_lines spare_pins
+foreach line $setup_lines {
+  fail "check_setup: $line"
 }
+report "check_setup: $spare_pins pins of cells matching $spare_pattern left out, because $spare_reason"
 
 # WHOLE ROW
 set worst_setup [sta::worst_slack_cmd max]

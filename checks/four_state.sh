@@ -39,7 +39,7 @@ iverilog -g2012 -o "$work/four_state.vvp" -s four_state_tb "$work/cells.v" \
 {
   echo "top netlist $top_netlist"
   echo "tile netlist $tile_netlist"
-  vvp -n "$work/four_state.vvp" "+id=${EXPECTED_ID:-44434601}" || true
+  vvp -n "$work/four_state.vvp" "+id=${EXPECTED_ID:-44434602}" || true
 } | grep -v '^warning: ce_in=1' | tee "$report"
 
 grep -qx "four_state: PASS" "$report" || fail "see $report"

@@ -224,9 +224,9 @@ module four_state_tb;
       $display("four_state: dec_valid rose %0d cycles after the release", valid_cycle - released);
     end
 
-    // The ID's revision is 1 in release 1.1 and 2 in release 1.2.
+    // The ID's revision is 2 in releases 1.2 and 1.3; a later metal change passes its own.
     if (!$value$plusargs("id=%h", expected_id)) begin
-      expected_id = 32'h44434601;
+      expected_id = 32'h44434602;
     end
     axi_read(16'h0000, data, response);
     if (response !== 2'b00 || data !== expected_id) begin

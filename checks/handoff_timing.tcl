@@ -27,6 +27,10 @@ link_design recorder_dcf
 read_spef $handoff/recorder_dcf_$corner.spef
 report_parasitic_annotation
 read_sdc $handoff/recorder_dcf_${mode}_$corner.sdc
-check_setup -verbose
+lassign [setup_warnings] setup_lines spare_pins
+foreach line $setup_lines {
+  puts $line
+}
+puts "check_setup: $spare_pins pins of cells matching $spare_pattern left out, because $spare_reason"
 puts [format "SLACK %s %s setup %.1f hold %.1f" $mode $corner [sta::time_sta_ui [sta::worst_slack_cmd max]] \
   [sta::time_sta_ui [sta::worst_slack_cmd min]]]

@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import fnmatch
 import os
 import re
 import subprocess
@@ -9,6 +10,8 @@ PROJECT = Path(__file__).resolve().parent.parent
 CHECKS = PROJECT / "checks"
 SCAN_CELL = re.compile(r"^\s*(SDF[HL]x\d+_ASAP7_75t_(?:R|L|SL))\s+(\\\S+|\S+)\s*\(", re.MULTILINE)
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+SPARE_PATTERN = os.environ.get("SPARE_EXCLUDE") or "spare_*"
+SPARE_REASON = "spare flops have their clock, data and scan pins tied low, so they have no clock and no chain"
 
 
 def setting(name, default):
@@ -49,18 +52,21 @@ def read_listing(path, chains):
     return lengths, members
 
 
-# Every scan flop of the netlist must be on exactly one listed chain.
+# Every scan flop of the netlist but the spares must be on exactly one listed chain. A listed spare fails as
+# a listed flop that is not in the netlist.
 def compare_flops(netlist, members, level):
     flops = {plain(name) for _, name in SCAN_CELL.findall(require(netlist, f"{level} netlist").read_text())}
     if not flops:
         stop(f"{netlist} holds no scan flop")
+    spares = {name for name in flops if fnmatch.fnmatchcase(name, SPARE_PATTERN)}
+    flops -= spares
     missing = flops - members
     stale = members - flops
     for name in sorted(missing)[:5]:
         print(f"scan_shift: FAIL {level} flop {name} is on no listed chain")
     for name in sorted(stale)[:5]:
         print(f"scan_shift: FAIL listed flop {name} is not in the {level} netlist")
-    return len(flops), len(missing) + len(stale)
+    return len(flops), len(spares), len(missing) + len(stale)
 
 
 # Verilator builds the top in about five minutes and shifts it in a second, where Icarus took eleven. Its
@@ -102,13 +108,15 @@ def main():
     # Tile k carries the top's chains 4k to 4k + 3 with the tile's own lengths, and the top's four chains follow.
     tile_lengths, tile_members = read_listing(tile_listing, range(4))
     top_lengths, top_members = read_listing(top_listing, range(32, 36))
-    tile_flops, tile_wrong = compare_flops(tile_netlist, tile_members, "tile")
-    top_flops, top_wrong = compare_flops(top_netlist, top_members, "top")
+    tile_flops, tile_spares, tile_wrong = compare_flops(tile_netlist, tile_members, "tile")
+    top_flops, top_spares, top_wrong = compare_flops(top_netlist, top_members, "top")
     row_lengths = {4 * k + chain: length for k in range(8) for chain, length in tile_lengths.items()}
     row_lengths.update(top_lengths)
     report = [
         f"tile netlist {tile_netlist}, {tile_flops} scan flops, chains {tile_listing}",
         f"top netlist {top_netlist}, {top_flops} scan flops, chains {top_listing}",
+        f"{tile_spares} scan flops in the tile and {top_spares} in the top match {SPARE_PATTERN} and are left out,"
+        f" because {SPARE_REASON}",
     ]
     print("\n".join(report))
 

@@ -28,23 +28,34 @@ proc square_microns {block width height} {
   return [expr {double($width) * $height / [$block getDbUnitsPerMicron] ** 2}]
 }
 
-# Standard cells include taps and tie cells. Fillers and decaps take free space, so they count as free.
+# Standard cells include taps, tie cells and spares. Fillers and decaps take free space, so they count as
+# free. Returns the area of all standard cells, the area of the spares and the number of spares.
 proc cell_area {block} {
   set area 0.0
+  set spare_area 0.0
+  set spares 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master isFiller]} continue
-    set area [expr {$area + [square_microns $block [$master getWidth] [$master getHeight]]}]
+    set cell [square_microns $block [$master getWidth] [$master getHeight]]
+    set area [expr {$area + $cell}]
+    if {[is_spare [$inst getName]]} {
+      set spare_area [expr {$spare_area + $cell}]
+      incr spares
+    }
   }
-  return $area
+  return [list $area $spare_area $spares]
 }
 
 proc microns {block value} {
   return [expr {double($value) / [$block getDbUnitsPerMicron]}]
 }
 
-proc check_figure {level utilization plan} {
+# The plan's figure includes the spares, and the figure without them is given beside it.
+proc check_figure {level utilization plan without spares spare_area} {
   report [format "%s: utilization %.1f%%, planned %.0f%%" $level $utilization $plan]
+  report [format "%s: utilization %.1f%% without its %d cells matching %s (%.1f um2)" $level $without $spares \
+    $::spare_pattern $spare_area]
   if {abs($utilization - $plan) > $::tolerance} {
     fail [format "%s: utilization %.1f%% is more than %.0f points from the planned %.0f%%" $level $utilization $::tolerance $plan]
   }
@@ -54,11 +65,12 @@ proc check_figure {level utilization plan} {
 set tile [load_block $tile_database dcf_tile]
 set core [$tile getCoreArea]
 set tile_core [square_microns $tile [$core dx] [$core dy]]
-set tile_cells [cell_area $tile]
+lassign [cell_area $tile] tile_cells tile_spare_area tile_spares
 report "tile database [shown_path $tile_database]"
 report [format "tile: standard cells with taps %.1f um2, core %.3f x %.3f um = %.1f um2" $tile_cells \
   [microns $tile [$core dx]] [microns $tile [$core dy]] $tile_core]
-check_figure dcf_tile [expr {100.0 * $tile_cells / $tile_core}] $tile_plan
+check_figure dcf_tile [expr {100.0 * $tile_cells / $tile_core}] $tile_plan \
+  [expr {100.0 * ($tile_cells - $tile_spare_area) / $tile_core}] $tile_spares $tile_spare_area
 
 # TOP
 # Channels are the gaps between neighbouring tiles, over the tiles' height.
@@ -97,7 +109,7 @@ for {set k 1} {$k < 8} {incr k} {
   }
   set channels [expr {$channels + [square_microns $top $width [expr {[$east yMax] - [$east yMin]}]]}]
 }
-set top_cells [cell_area $top]
+lassign [cell_area $top] top_cells top_spare_area top_spares
 set used [expr {$tile_outlines + $sram_outlines + $top_cells}]
 set free [expr {$top_core - $channels}]
 report "top database [shown_path $top_database]"
@@ -105,5 +117,6 @@ report [format "top: tile outlines %.1f um2, SRAM outlines %.1f um2, standard ce
   $tile_outlines $sram_outlines $top_cells $used]
 report [format "top: core %.3f x %.3f um = %.1f um2, less seven channels of %.1f um2, leaves %.1f um2" \
   [microns $top [$core dx]] [microns $top [$core dy]] $top_core $channels $free]
-check_figure recorder_dcf [expr {100.0 * $used / $free}] $top_plan
+check_figure recorder_dcf [expr {100.0 * $used / $free}] $top_plan \
+  [expr {100.0 * ($used - $top_spare_area) / $free}] $top_spares $top_spare_area
 finish

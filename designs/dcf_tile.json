@@ -35,6 +35,7 @@
       "rtl/dcf_feeder.sv",
       "rtl/dcf_coef_writer.sv",
       "rtl/dcf_axi_slave.sv",
+      "rtl/dcf_revision.sv",
       "rtl/dcf_register_file.sv",
       "rtl/dcf_core_port.sv",
       "rtl/dcf_prbs.sv",

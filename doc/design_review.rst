@@ -307,7 +307,8 @@ The pole ceiling of release 1.2 changes the register map, the fit and the
 round. It was reviewed in the same way before work on it began, by an engineer
 who had no part in it, hunting failures at limits, errors and mode changes.
 Each finding was fixed in the specification and the interface description
-before the patch was written.
+before the patch was written. Release 1.3 folds the change into the main RTL,
+model and bench, so the tests below now run in the main build.
 
 .. list-table::
    :header-rows: 1
@@ -340,18 +341,18 @@ before the patch was written.
      - ``pole_limited`` is set only when the fit gives less than release
        1.1's clamp to 0 .. 16383 would. The register is at 0x0024. The ID's
        revision and the new word are the only differences at reset values.
-     - every release 1.1 bench run on the patched design, and the limit
-       16383 round of ``registers``
+     - every release 1.1 bench run on the main design, and the limit 16383
+       round of ``registers``
    * - E3. The bench's round model clamps at 16383
      - Limit 12000, ``FIT_POLE`` 11900, step +500: the design gives ``af``
        12000, ``A8`` 42 and ``a`` 11986, a model clamped at 16383 gives 12400,
        55 and 12397. The stream cases load coefficients by ``COEF_WRITE`` and
        can't test the ceiling.
      - high
-     - The patched bench's round model takes the round's limit and checks
+     - The bench's round model takes the round's limit and checks
        ``pole_limited``. The reference model takes the limit, and both are
        held to one table of (``af``, step, limit).
-     - model tests and the table in ``make eco-model``; the bench's
+     - model tests and the table in ``make model``; the main bench's
        cross-check of the table in ``calibration``, with 16000 / 12000 / +500
        giving 12000
    * - E4. A second clamp in the calculator is dead logic
@@ -360,7 +361,7 @@ before the patch was written.
        acts and its mutants can't be caught.
      - low
      - The clamp is in the fit alone.
-     - mutants of the patched design
+     - mutants of the main top configuration, the fit among them
    * - E5. The pole ``a`` can exceed the limit
      - ``a`` is rebuilt from the rounded ``A8``. Every limit up to 6860 gives
        ``A8 = 0`` and ``a = 4466``, and a limit of 16000 gives ``A8 = 424`` and
@@ -370,6 +371,83 @@ before the patch was written.
        not ``a``, with these figures.
      - ``registers`` rounds at limits 0 and 6860, ``calibration`` rounds at
        12000 and 16000
+
+Release 1.3: a new base with spare cells
+----------------------------------------
+
+Release 1.3 rebuilds both levels from synthesis with release 1.2's function,
+spare cells at both levels and a revision field that a change in metal alone
+can set. Its plan was reviewed in the same way before work on it began, and
+each finding was fixed in the plan. That review numbered its findings S1 to
+S4, which the specification review above already uses, so we write them
+S1 (release 1.3) to S4 (release 1.3) wherever they are cited.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 32 8 30 16
+
+   * - finding
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - S1 (release 1.3). Spare flops as planned fail the flow's own checks
+     - Each spare flop has its clock, data and scan pins tied, is placed
+       before the logic and is marked dont_touch. The placement check then
+       fails on ``check_setup``'s unclocked register pins, the tile's scan
+       check fails 36 flops whose SE is not on ``scan_en`` and which are on
+       no chain, the scan stitcher stops on a tied SI ("already on a
+       chain"), the row's skew check fails 348 unclocked clock pins, and a
+       dont_touch flop stops the tree builder (ODB-0370).
+     - high
+     - Spares are made after scan stitching and global placement and fixed
+       where they stand. Gates and tie cells are dont_touch and flops are
+       not. The own scan, clock and constraint checks cover every flop
+       except ``spare_*``, and each says why.
+     - Placement and scan checks (``check_placed.tcl``,
+       ``check_floorplan.tcl``) of the tile in CI and of the top in
+       ``make signoff``, and the own checks ``clock_skew``, ``scan_shift``
+       and ``utilization``, all with spares in. A spare left off each
+       exclusion must make that check fail (run record Own checks on bad
+       inputs).
+   * - S2 (release 1.3). The spare mix can't make the change it is sized for
+     - One cluster of 2 flops and 11 gates was meant to serve 30 gates and
+       4 flops, and ASAP7 has no 2-input mux. A 30 um circle reaches 4
+       clusters (8 flops, 44 gates, 4 buffers), while a 14-bit field like
+       ``POLE_LIMIT`` needed 14 flops, about 45 gates and, in release 1.2,
+       2.3 hold buffers for each new flop. A metal change adds no cell and
+       swaps no threshold voltage.
+     - high
+     - A cluster holds 17 cells, two ``BUFx2`` and two ``HB1xp67`` delay
+       cells among them, and an AO22 with an inverter stands in for the mux.
+       A bank of eight clusters around the register file holds one 16-bit
+       field with its logic and hold delay.
+     - Own check ``spares`` (``make checks``), which lists the spare cells
+       within 30 um of the register file by type.
+   * - S3 (release 1.3). The top's cluster areas leave out the north band
+       and the side margins
+     - The ``dec_*`` port buffers lie in a 4 um band under the north edge,
+       138 um above the feeder band, and the east and west margins hold the
+       coefficient chain's registers beside tiles 7 and 0, 33 to 47 um from
+       the feeder band. No cluster area of the plan reached them, and a
+       9 x 3 grid over the strip alone already needed 27 clusters.
+     - medium
+     - The top's grid covers the strip and the feeder band, six clusters run
+       along the north band and one stands in each side margin. A cluster is
+       added wherever a cell is still more than 29 um from every cluster.
+       The register file's bank is in addition to these.
+     - Own check ``spares``: the distance from every standard cell to its
+       nearest cluster, at most 15 um in the tile and 30 um in the top.
+   * - S4 (release 1.3). The main build's four-state check expects release
+       1.1's ID
+     - The four-state check expected 0x44434601 unless told otherwise, and
+       only the release 1.2 ECO's target passed 0x44434602. ``make signoff``
+       of a main build with ID 0x44434602 then fails, as release 1.2's first
+       run did.
+     - low
+     - Every check of the main build expects 0x44434602. A later metal
+       change's checks pass that change's own revision.
+     - Own check ``four_state`` in the release run.
 
 Checked without a fault
 -----------------------

@@ -315,6 +315,82 @@ and the top's cells from Liberty. VDD dropped 9.1 mV (1.3%) and VSS rose
 11.3 mV (1.6%), both within 14 mV. This is an estimate: the tile power is
 assumed, and sign-off uses the kit's resistances and its own feed points.
 
+Spare cells and revision ties
+-----------------------------
+
+Both levels carry clusters of spare cells for later changes in metal. A
+cluster is 17 cells in two abutting rows, and every input is tied to the
+cluster's own TIELO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - cells
+     - width
+   * - first
+     - ``SDFHx1`` x 2, ``XOR2x1``, ``AOI22x1``
+     - 3.888 um
+   * - second
+     - ``OAI22x1``, ``AO22x1``, ``NAND2x1`` x 2, ``NOR2x1`` x 2, ``INVx1``
+       x 2, ``BUFx2`` x 2, ``HB1xp67`` x 2, ``TIELOx1``
+     - 3.780 um
+
+That is 7.668 um of row, or 2.07 um2. Each level's hook after global
+placement (``flow/dcf_tile/spares.tcl`` and ``flow/recorder_dcf/spares.tcl``)
+makes the clusters, when the scan chains are already stitched. Each row of
+a cluster goes on the free sites of one placement row nearest the cluster's centre, clear of macros with their halos,
+fixed cells and blockages, and the two rows abut. The flow stops when no spot
+lies within 40 um of a centre. The cells are FIRM, so detailed placement and
+the repairs place the logic around them. Each level's cells take its first
+threshold voltage, LVT in the tile and RVT in the top.
+
+In the tile, ``spare_c01`` to ``spare_c09`` stand in a column at a quarter of
+the core's width (x = 9.990 um) and ``spare_c10`` to ``spare_c18`` at three
+quarters (x = 28.026 um), each column from south to north at
+y = 8.64 + 15.12 r um (r = 0 to 8). Every point of the core then lies within
+11.8 um of a centre, against the 15 um allowed, which leaves room for a
+cluster's own width and its offset from the centre. The 18 clusters are 306
+cells and 37.3 um2, 0.76 points of the 4,909 um2 core.
+
+In the top the clusters follow rules, not a fixed list, because part of them
+depends on where global placement put the logic:
+
+- ``spare_gXY`` are nodes of a 40 x 35 um grid, x = 20 + 40 X um (X = 0 to
+  8) and y = 19 + 35 Y um (Y = 0 to 3). Rows 0 and 1 lie in the strip at the
+  SRAMs' height, rows 2 and 3 in the feeder band. A node is kept when a
+  standard cell lies within 30 um of it, and a node on an SRAM moves to the
+  nearest free spot.
+- ``spare_n0`` to ``spare_n5`` stand along the north band at y = 270.0 um,
+  at x = 38.736 + 56.736 k um, six equal parts of the row's width.
+- ``spare_w`` and ``spare_e`` stand in the middle of the west and east
+  margins (x = 5.724 and 355.428 um) beside tiles 0 and 7, at the mean height
+  of the cells placed there, or halfway up the row if there are none.
+- ``spare_aK`` is added at the place of the cell that is farthest from every
+  centre, for as long as any cell is more than 29 um from one. The bank
+  counts as a centre here. This keeps 1 um of the 30 um limit for the cells
+  that detailed placement and the repairs move or add. A cell halfway between
+  two north band clusters lies 28.4 um from them. The flow stops if more than 20 are needed.
+- ``spare_b0`` to ``spare_b7`` are the bank, two columns 10 um apart with
+  four clusters 4 um apart in each, centred on the mean place of the register
+  file's cells. The bank is made first, so that it gets the spots nearest the
+  register file.
+
+A top cluster adds 2.07 um2, so even 50 of them add only 0.11 points to the
+top's utilization as counted in section Die and core.
+
+The revision field of ``ID`` is 16 tie cells, a TIEHIx1 and a TIELOx1 for
+each bit, under ``u_register_file.u_revision``. The floorplan's sweep would
+remove the unused cell of each pair, and its tie repair would replace the used
+one with a new tie cell at each reading pin. A hook before the floorplan
+(``flow/recorder_dcf/revision_keep.tcl``) therefore sets all 16 dont_touch.
+After global placement, and before the spare clusters, the top's spare hook
+fixes them side by side in one row of 2.592 um, bit 0 at the west end and each
+bit's TIEHI west of its TIELO, at the free spot nearest the mean place of the
+cells that read them. Both hooks write what they placed (``spares.tsv`` and
+``revision_ties.tsv`` in the level's results), and the own check ``spares``
+holds the final database to those records.
+
 Figures at the first placement
 ------------------------------
 

@@ -26,6 +26,171 @@ block's clock insertion delay and its one combinational arc, from
 against these views, and treat the budgets below as the conditions under
 which the views hold.
 
+Releases
+--------
+
+Each release is rebuilt from a clean checkout of its commit by
+``make signoff``, which writes that release's databases, sign-off reports and
+views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - content
+     - ``ID``
+     - rebuilt from
+   * - 1.0
+     - the first release of both levels
+     - 0x44434601
+     - ``a5c15df``
+   * - 1.1
+     - release 1.0's function, with the top's hold repair reworked (each mode
+       repaired with its own SDC) and each SRAM clock on its data gate's tap
+     - 0x44434601
+     - ``19abcd7``
+   * - 1.2
+     - the pole ceiling, as an ECO on all layers of release 1.1's routed top,
+       with release 1.1's tiles
+     - 0x44434602
+     - ``d909994``, which builds release 1.1 and then the ECO
+   * - 1.3
+     - release 1.2's function on a new base for both levels, with spare
+       cells and the revision field
+     - 0x44434602
+     - the release 1.3 commit, which builds release 1.3 alone
+
+Release 1.3
+-----------
+
+Release 1.3 builds both levels again from synthesis. Its function and
+register map are exactly release 1.2's, so software sees the same ``ID``, and
+the tile's RTL is unchanged. What is new is in the layout:
+
+- Both levels carry clusters of spare cells in their base layers, so that a
+  later fix can be made by a change in metal alone (next section).
+- The low byte of ``ID`` comes from eight pairs of tie cells, so that such a
+  change can also set a new revision.
+
+The outlines of both levels, the tile row and the bump array are release
+1.1's. Every cell is placed and routed afresh, so the chip takes pins, timing
+and parasitics from release 1.3's own views, which ``make handoff`` writes as
+for release 1.1. The figures in the later sections of these notes are those of
+releases 1.1 and 1.2.
+
+Spare cells and changes in metal
+--------------------------------
+
+A cluster holds 17 cells, named ``<cluster>_<kind>``. The tile's cells are
+``_ASAP7_75t_L`` (the tile's first threshold voltage) and the top's
+``_ASAP7_75t_R``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - master
+     - use
+   * - ``flop1``, ``flop2``
+     - ``SDFHx1``
+     - flip-flop, with an inverting output (``QN``) only
+   * - ``xor2``
+     - ``XOR2x1``
+     -
+   * - ``aoi22``, ``oai22``
+     - ``AOI22x1``, ``OAI22x1``
+     -
+   * - ``ao22``
+     - ``AO22x1``
+     - with an inverter, a 2-input mux, which the kit lacks
+   * - ``nand2_1``, ``nand2_2``, ``nor2_1``, ``nor2_2``
+     - ``NAND2x1``, ``NOR2x1``
+     -
+   * - ``inv_1``, ``inv_2``
+     - ``INVx1``
+     -
+   * - ``buf_1``, ``buf_2``
+     - ``BUFx2``
+     - buffer or hold delay
+   * - ``hb_1``, ``hb_2``
+     - ``HB1xp67``
+     - hold delay
+   * - ``tielo``
+     - ``TIELOx1``
+     - drives the tie net ``<cluster>_tie``
+
+Every input of a spare is on its cluster's tie net and every output is open,
+so the spares draw no clock, don't switch and are on no scan chain. They are
+placed after scan stitching and global placement and fixed. The clusters
+stand as follows (top floorplan note, section Spare cells and revision ties):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - where
+   * - tile
+     - ``spare_c01`` to ``spare_c18``
+     - two columns of nine along the tile's height, every standard cell
+       within 15 um of a cluster
+   * - top
+     - ``spare_gXY``
+     - a 40 x 35 um grid over the strip and the feeder band, column ``X``
+       and row ``Y``, wherever logic stands within 30 um
+   * - top
+     - ``spare_n0`` to ``spare_n5``
+     - along the band of ``dec_*`` port buffers under the north edge
+   * - top
+     - ``spare_w``, ``spare_e``
+     - the west and east margins beside tiles 0 and 7
+   * - top
+     - ``spare_aK``
+     - wherever a cell at global placement was still more than 29 um from
+       every cluster
+   * - top
+     - ``spare_b0`` to ``spare_b7``
+     - the bank, two columns of four around the register file
+
+The top's clusters are spread so that every standard cell lies within 30 um
+of one, and their number follows from the placement. ``spares.tsv`` beside
+each level's final database lists every spare with its master and place. The
+bank holds 16 flip-flops, 80 gates and 32 buffers and delay cells. With the
+grid's clusters nearby it is sized for one new 16-bit register field with its
+write and read logic and hold delay (about 16 flip-flops, 50 gates and 35
+buffers or delay cells). The own check ``spares`` lists the spares within
+30 um of the register file by type.
+
+A change in metal uses a spare in this way:
+
+- Each input that the change needs is cut from ``<cluster>_tie`` and wired to
+  its new net, and the open output is wired to its loads. Unused inputs stay
+  on the tie net.
+- A flip-flop also takes a clock from a nearby leaf net of its clock's
+  tree. With ``SE`` and ``SI`` left on the tie net it stays off the scan
+  chains, and stitching it into a chain changes that chain's length and
+  order.
+- The gates, the tie cells and the tie nets are dont_touch in the database,
+  and the flip-flops are not, because a dont_touch flip-flop stops the tree
+  builder. The change clears dont_touch on what it rewires.
+- A change inside the tile changes the one tile master, so it acts in all
+  eight tiles alike.
+
+A change in metal adds no cell and swaps no threshold voltage. New flip-flops
+must therefore take their hold delay from the spare ``BUFx2`` and ``HB1xp67``
+cells, and a path that needs a larger or faster cell can't be fixed in metal.
+
+The revision's tie cells are ``u_register_file.u_revision.g_bit[i].u_tie_hi``
+(TIEHI) and ``u_tie_lo`` (TIELO) for bit ``i``. They are fixed side by side in
+one row next to the cells that read them, bit 0 at the west end and each bit's
+TIEHI west of its TIELO. In release 1.3 bit 1 is wired to its TIEHI and every
+other bit to its TIELO (0x02). A change in metal sets a new revision by moving
+each changed bit's net to the other cell of its pair.
+
+The spares add only leakage to the block's power. They count as cells in
+utilization, and the own check ``utilization`` reports each level with and
+without them. The hand-off netlist and GDS contain them and their tie nets.
+
 Release 1.2
 -----------
 
@@ -35,11 +200,12 @@ as an ECO on release 1.1's routed top. The tiles, the outline, the pins, the
 power grid, the clock tree's buffers and every cell that release 1.1 placed
 are unchanged, apart from 450 cells that the patch left without load, which
 were removed, and 20 that the ECO's timing repairs gave the SLVT master of the
-same cell in place (listed in the release 1.2 run record). ``make signoff``
-builds release 1.1 and then the ECO, and ``make handoff-eco`` writes
-release 1.2's views to ``build/handoff_1_2`` in the same set as release
-1.1's. Every figure in these notes holds for release
-1.1, and for release 1.2 except where the table below gives another.
+same cell in place (listed in the release 1.2 run record). At commit
+``d909994``, ``make signoff`` builds release 1.1 and then the ECO, and
+``make handoff-eco`` writes release 1.2's views to ``build/handoff_1_2`` in
+the same set as release 1.1's. Release 1.3's build no longer contains the
+ECO. Every figure in these notes holds for release 1.1, and for release 1.2
+except where the table below gives another.
 
 .. list-table::
    :header-rows: 1
@@ -409,7 +575,7 @@ Scan
 The block has 36 scan chains. In ``shift`` both clock ports carry the
 tester's 100 MHz clock, and ``scan_en`` and ``test_mode`` are 1. Every clock
 gate is then open through its test enable, and every flip-flop of the block
-is on a chain. In ``func`` both pins must be held at 0.
+except the spares is on a chain. In ``func`` both pins must be held at 0.
 
 .. list-table::
    :header-rows: 1

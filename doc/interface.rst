@@ -178,9 +178,9 @@ domain by the core reset.
      - ``ID``
      - RO
      - AXI
-     - 31..8 identification 0x444346, 7..0 revision (1 in release 1.1, 2 in
-       release 1.2)
-     - 0x44434601 (1.1), 0x44434602 (1.2)
+     - 31..8 identification 0x444346, 7..0 revision from tie cells (1 in
+       releases 1.0 and 1.1, 2 in releases 1.2 and 1.3)
+     - 0x44434601 (1.0, 1.1), 0x44434602 (1.2, 1.3)
    * - 0x0004
      - ``CONFIG``
      - RW
@@ -221,7 +221,7 @@ domain by the core reset.
      - ``POLE_LIMIT``
      - RW
      - AXI
-     - 13..0 ceiling of ``af``, release 1.2 (unmapped in 1.1)
+     - 13..0 ceiling of ``af``, from release 1.2 (unmapped in 1.0 and 1.1)
      - 0x3FFF
    * - 0x0040 + 4i
      - ``NUMERATOR[i]``, i < T
@@ -240,7 +240,7 @@ domain by the core reset.
      - RO
      - core
      - 0 ``busy``, 1 ``swap_pending``, 2 ``calibration_owner``, 3
-       ``pole_limited`` (release 1.2, 0 in 1.1), 6..4 ``phase``
+       ``pole_limited`` (from release 1.2, 0 before), 6..4 ``phase``
      - 0
    * - 0x0088
      - ``FIT_POLE``
@@ -296,6 +296,11 @@ domain by the core reset.
      - core
      - bits ``32s+31`` to ``32s`` of residual block ``j``
      -
+
+The revision in ``ID`` comes from tie cells, not from a register, so a later
+change made in metal alone can give it another value (specification, section
+Identification and spare cells). Releases 1.2 and 1.3 read the same ``ID``,
+because software sees the same register map and behaviour in both.
 
 ``phase`` is 0 idle, 1 capture, 2 correlation, 3 fit, 4 calculation, 5 write
 and 6 swap. ``calibration_owner`` is 1 while a round owns the shadow sets, that
@@ -377,6 +382,11 @@ Integration
 clocks are timed as single-cycle paths of ``clk`` with these 50 ps as extra
 inter-clock uncertainty, for setup and hold, in both modes (``func`` and
 ``shift``).
+
+Both levels hold spare cells, named ``spare_*``, for later changes in metal.
+They have no function and no port, draw no clock and are on no scan chain.
+Timing of the block's netlist lists their flip-flops as unclocked registers,
+since their clock pins are tied, and they need no constraint.
 
 Tile ports
 ----------

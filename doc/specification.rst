@@ -688,5 +688,22 @@ completes in the core.
 
 The modes are ``func`` and ``shift``. In ``shift`` both clock ports carry the
 tester's 100 MHz clock, ``scan_en`` and ``test_mode`` are 1, every clock gate is
-open through its test enable and every flip-flop is on a scan chain: four chains
-in each tile and four in the top.
+open through its test enable and every flip-flop except the spare cells' is on
+a scan chain: four chains in each tile and four in the top.
+
+Identification and spare cells
+------------------------------
+
+``ID`` holds the identification 0x444346 in bits 31 to 8 and the revision in
+bits 7 to 0. The upper 24 bits are constants of the register file's read
+multiplexer. Each revision bit comes from its own pair of tie cells, one TIEHI
+and one TIELO, and its net is wired to the TIEHI when the bit is 1 and to the
+TIELO when it is 0. The revision is 0x02 in releases 1.2 and 1.3, which have
+the same function and register map, and 0x01 in releases 1.0 and 1.1. A later
+change made in metal alone sets its own revision by moving bit nets between
+the cells of their pairs, without a change to the base layers.
+
+Both levels also carry spare cells for such changes. They have no function.
+Their inputs are tied low and their outputs left open, their flip-flops get no
+clock and are on no scan chain, and nothing else in the design connects to
+them.

@@ -269,10 +269,12 @@ def correlate(residuals, test_bits, lag_count):
     return correlation
 
 
-Fit = collections.namedtuple("Fit", "peak gain pole delay")
+Fit = collections.namedtuple("Fit", "peak gain pole delay pole_limited")
 
 
-def fit(correlation, lag_count, gain, pole, mu_gain, mu_pole):
+def fit(correlation, lag_count, gain, pole, mu_gain, mu_pole, limit=POLE_MAX):
+    if not 0 <= limit <= POLE_MAX:
+        raise ValueError(f"pole limit {limit} is outside 0 to {POLE_MAX}")
     peak_limit = min(7, lag_count - 2)
     peak = 0
     for L in range(1, peak_limit + 1):
@@ -280,8 +282,14 @@ def fit(correlation, lag_count, gain, pole, mu_gain, mu_pole):
             peak = L
 
     gain = sat16(gain + (correlation[peak] >> mu_gain))
-    pole = max(0, min(POLE_MAX, pole + (correlation[peak + 1] >> mu_pole)))
-    return Fit(peak=peak, gain=gain, pole=pole, delay=peak)
+
+    # POLE CEILING
+    # The flag compares with release 1.1's clamp, not with the sum, so that
+    # a fit saturating at 16383 under the reset limit leaves it clear.
+    total = pole + (correlation[peak + 1] >> mu_pole)
+    limited = max(0, min(POLE_MAX, total)) > limit
+    pole = max(0, min(limit, total))
+    return Fit(peak=peak, gain=gain, pole=pole, delay=peak, pole_limited=limited)
 
 
 # COEFFICIENT CALCULATOR

@@ -13,6 +13,7 @@ module dcf_calibration
   input  logic [8:0]            lag_count,        // LAG_COUNT as written; clamped inside
   input  logic [4:0]            mu_gain,
   input  logic [4:0]            mu_pole,
+  input  logic [13:0]           pole_limit,
   input  logic [15:0]           nominal_gain,
   input  logic [16*TAPS-1:0]    numerator,        // bnom[i] in bits 16i+15..16i
   // RESIDUAL STREAM
@@ -29,6 +30,7 @@ module dcf_calibration
   output logic [2:0]            fit_delay,        // df
   output logic                  busy,
   output logic [2:0]            phase,            // CAL_STATUS.phase
+  output logic                  pole_limited,     // CAL_STATUS.pole_limited
   input  logic                  window_read,      // one-cycle pulse, sent only when !busy
   input  logic [15:0]           window_address,   // byte address in 0x2000..0x7FFF, bits 1..0 zero
   output logic                  window_done,      // one-cycle pulse, at most 8 cycles after window_read
@@ -58,6 +60,7 @@ module dcf_calibration
   logic [8:0]    round_lags;
   logic [4:0]    round_mu_gain;
   logic [4:0]    round_mu_pole;
+  logic [13:0]   round_pole_limit;
   logic [3:0]    correlation_phase;   // state is PHASE_CORRELATION, one copy for each slice of the residual selector
   logic [7:0]    window_bank;         // window_region[1:0], one copy for each slice of the residual selector
 
@@ -80,6 +83,7 @@ module dcf_calibration
   logic          fit_read;
   logic [7:0]    fit_address;
   logic          fit_done;
+  logic          fit_pole_held;
   logic          calculated;
   logic          calculator_done;
 
@@ -117,7 +121,7 @@ module dcf_calibration
   end
 
   // ROUND SEQUENCE
-  // The round keeps its own copies of the capture length, lag count and step sizes, and the capture takes the
+  // The round keeps its own copies of the capture length, lag count, step sizes and pole ceiling, and the capture takes the
   // analog delay at the start edge.
   assign round_start = start && state == PHASE_IDLE;
   assign phase = state;
@@ -131,6 +135,7 @@ module dcf_calibration
       round_lags <= '0;
       round_mu_gain <= '0;
       round_mu_pole <= '0;
+      round_pole_limit <= '0;
     end
     else begin
       swap_request <= 1'b0;
@@ -143,6 +148,7 @@ module dcf_calibration
             round_lags <= lag_limit;
             round_mu_gain <= mu_gain;
             round_mu_pole <= mu_pole;
+            round_pole_limit <= pole_limit;
           end
         end
 
@@ -165,6 +171,13 @@ module dcf_calibration
         default: state <= PHASE_IDLE;
       endcase
     end
+  end
+
+  // Sticky until the next round starts
+  always_ff @(posedge clk) begin
+    if (rst) pole_limited <= 1'b0;
+    else if (round_start) pole_limited <= 1'b0;
+    else if (fit_pole_held) pole_limited <= 1'b1;
   end
 
   // UNITS
@@ -218,6 +231,7 @@ module dcf_calibration
     .lag_count           (round_lags),
     .mu_gain             (round_mu_gain),
     .mu_pole             (round_mu_pole),
+    .pole_limit          (round_pole_limit),
     .fit_write           (fit_write),
     .fit_select          (fit_select),
     .fit_data            (fit_data),
@@ -227,6 +241,7 @@ module dcf_calibration
     .fit_pole            (fit_pole),
     .fit_gain            (fit_gain),
     .fit_delay           (fit_delay),
+    .pole_held           (fit_pole_held),
     .done                (fit_done)
   );
 

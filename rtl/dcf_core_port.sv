@@ -24,6 +24,7 @@ module dcf_core_port
   input  logic [2:0]             fit_delay,
   input  logic                   busy,
   input  logic [2:0]             phase,
+  input  logic                   pole_limited,
   output logic                   window_read,
   output logic [15:0]            window_address,
   input  logic                   window_done,
@@ -99,7 +100,7 @@ module dcf_core_port
     register_data = '0;
 
     case (register_index)
-      REGISTER_STATUS: register_data = {25'd0, phase, 1'b0, calibration_owner, swap_pending, busy};
+      REGISTER_STATUS: register_data = {25'd0, phase, pole_limited, calibration_owner, swap_pending, busy};
       REGISTER_FIT_POLE: register_data = {18'd0, fit_pole};
       REGISTER_FIT_GAIN: register_data = {16'd0, fit_gain};
       REGISTER_FIT_DELAY: register_data = {29'd0, fit_delay};

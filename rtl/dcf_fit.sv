@@ -6,6 +6,7 @@ module dcf_fit (
   input  logic [8:0]  lag_count,        // 2 to 256
   input  logic [4:0]  mu_gain,
   input  logic [4:0]  mu_pole,
+  input  logic [13:0] pole_limit,
   input  logic        fit_write,
   input  logic [1:0]  fit_select,
   input  logic [15:0] fit_data,
@@ -15,6 +16,7 @@ module dcf_fit (
   output logic [13:0] fit_pole,
   output logic [15:0] fit_gain,
   output logic [2:0]  fit_delay,
+  output logic        pole_held,        // the ceiling held af below the clamp to 0 .. 16383
   output logic        done
 );
 
@@ -44,6 +46,7 @@ module dcf_fit (
   logic [30:0]        peak_magnitude;
   logic signed [31:0] step;
   logic signed [32:0] sum;
+  logic [13:0]        pole_clamped;
 
   // SEQUENCE
   // The scan reads c[0] to c[last], then c[peak] and c[peak+1] are read again for the two steps.
@@ -152,6 +155,11 @@ module dcf_fit (
     else if (state == POLE_SUM) sum <= 33'(signed'({1'b0, fit_pole})) + 33'(step);
   end
 
+  // POLE CEILING
+  // The clamp to 0 .. 16383 comes first, so the compare with the limit sees the whole sum.
+  assign pole_clamped = sum[31:14] != '0 ? 14'h3FFF : sum[13:0];
+  assign pole_held = state == POLE_UPDATE && !sum[32] && pole_clamped > pole_limit;
+
   // The calculator starts after the parameters have taken their new values.
   always_ff @(posedge clk) begin
     if (rst) done <= 1'b0;
@@ -172,8 +180,8 @@ module dcf_fit (
     end
     else if (state == POLE_UPDATE) begin
       if (sum[32]) fit_pole <= '0;
-      else if (sum[31:14] != '0) fit_pole <= 14'h3FFF;
-      else fit_pole <= sum[13:0];
+      else if (pole_clamped > pole_limit) fit_pole <= pole_limit;
+      else fit_pole <= pole_clamped;
       fit_delay <= peak_lag;
     end
     else if (fit_write) begin

@@ -21,10 +21,13 @@ module dcf_register_file
   output logic [4:0]              mu_gain,
   output logic [4:0]              mu_pole,
   output logic [15:0]             nominal_gain,
+  output logic [13:0]             pole_limit,
   output logic [TAPS*COEF_WIDTH-1:0] numerator
 );
 
-  localparam logic [31:0] IDENTIFICATION = 32'h4443_4601;
+  // ID is 0x4443_46 and the revision, which comes from tie cells that a metal change can rewire.
+  localparam logic [23:0] IDENTIFICATION = 24'h4443_46;
+  localparam logic [7:0] REVISION = 8'h02;
 
   localparam logic [13:0] WORD_ID = 14'h0000;
   localparam logic [13:0] WORD_CONFIG = 14'h0001;
@@ -33,18 +36,23 @@ module dcf_register_file
   localparam logic [13:0] WORD_LAG_COUNT = 14'h0004;
   localparam logic [13:0] WORD_STEP = 14'h0005;
   localparam logic [13:0] WORD_NOMINAL_GAIN = 14'h0006;
+  localparam logic [13:0] WORD_POLE_LIMIT = 14'h0009;
 
   logic [13:0]             word;
   logic                    numerator_hit;
   logic [3:0]              numerator_index;
   logic [TAPS-1:0][COEF_WIDTH-1:0] numerator_value;
+  logic [7:0]              revision;
+
+  // REVISION
+  dcf_revision #(.REVISION(REVISION)) u_revision (.revision(revision));
 
   // DECODE
   assign word = address[15:2];
   assign numerator_index = word[3:0];
   assign numerator_hit = word[13:4] == 10'h001 && {1'b0, numerator_index} < 5'(TAPS);
   assign read_only = word == WORD_ID;
-  assign axi_hit = word <= WORD_NOMINAL_GAIN || numerator_hit;
+  assign axi_hit = word <= WORD_NOMINAL_GAIN || word == WORD_POLE_LIMIT || numerator_hit;
 
   // Core-domain registers at 0x80 to 0x9C and the three SRAM windows
   assign core_hit = word[13:3] == 11'h004
@@ -60,13 +68,14 @@ module dcf_register_file
       read_data[15:0] = numerator_value[numerator_index];
     end else begin
       case (word)
-        WORD_ID: read_data = IDENTIFICATION;
+        WORD_ID: read_data = {IDENTIFICATION, revision};
         WORD_CONFIG: read_data = {19'd0, analog_delay, 7'd0, prbs_enable};
         WORD_PRBS_SEED: read_data = {17'd0, prbs_seed};
         WORD_CAPTURE_LENGTH: read_data = {21'd0, capture_length};
         WORD_LAG_COUNT: read_data = {23'd0, lag_count};
         WORD_STEP: read_data = {19'd0, mu_pole, 3'd0, mu_gain};
         WORD_NOMINAL_GAIN: read_data = {16'd0, nominal_gain};
+        WORD_POLE_LIMIT: read_data = {18'd0, pole_limit};
         default: read_data = '0;
       endcase
     end
@@ -83,6 +92,7 @@ module dcf_register_file
       mu_gain <= 5'd8;
       mu_pole <= 5'd8;
       nominal_gain <= 16'h4000;
+      pole_limit <= 14'h3FFF;
     end else if (write_enable) begin
       case (word)
         WORD_CONFIG: begin
@@ -97,6 +107,7 @@ module dcf_register_file
           mu_pole <= write_data[12:8];
         end
         WORD_NOMINAL_GAIN: nominal_gain <= write_data[15:0];
+        WORD_POLE_LIMIT: pole_limit <= write_data[13:0];
         default: ;
       endcase
     end

@@ -67,6 +67,7 @@ module recorder_dcf
   logic [4:0]                             mu_gain;
   logic [4:0]                             mu_pole;
   logic [15:0]                            nominal_gain;
+  logic [13:0]                            pole_limit;
   logic [TAPS*COEF_WIDTH-1:0]             numerator;
 
   // AXI SLAVE TO REGISTER FILE
@@ -95,6 +96,7 @@ module recorder_dcf
   logic [2:0]                             fit_delay;
   logic                                   busy;
   logic [2:0]                             phase;
+  logic                                   pole_limited;
   logic                                   window_read;
   logic [15:0]                            window_address;
   logic                                   window_done;
@@ -190,6 +192,7 @@ module recorder_dcf
     .lag_count      (lag_count),
     .mu_gain        (mu_gain),
     .mu_pole        (mu_pole),
+    .pole_limit     (pole_limit),
     .nominal_gain   (nominal_gain),
     .numerator      (numerator),
     .res_data       (res_data),
@@ -203,6 +206,7 @@ module recorder_dcf
     .fit_delay      (fit_delay),
     .busy           (busy),
     .phase          (phase),
+    .pole_limited   (pole_limited),
     .window_read    (window_read),
     .window_address (window_address),
     .window_done    (window_done),
@@ -249,6 +253,7 @@ module recorder_dcf
     .fit_delay       (fit_delay),
     .busy            (busy),
     .phase           (phase),
+    .pole_limited    (pole_limited),
     .window_read     (window_read),
     .window_address  (window_address),
     .window_done     (window_done),
@@ -315,6 +320,7 @@ module recorder_dcf
     .mu_gain        (mu_gain),
     .mu_pole        (mu_pole),
     .nominal_gain   (nominal_gain),
+    .pole_limit     (pole_limit),
     .numerator      (numerator)
   );
 

@@ -97,3 +97,55 @@ of these copies is kept.
      - chain 2 of the tile and chains 2, 6, ... 30 of the top failed (38 of
        64 bits wrong in the tile); the stale listing gave ``tile flop ... is
        on no listed chain``
+   * - spare cells (``checks/spares.tcl``)
+     - release 1.2's final tile and top with clusters made by the flow's
+       spare scripts, the top's revision pairs stood in by sixteen tie cells
+       since release 1.2 has none; copies of these with a tile spare moved by
+       one site, a spare input moved onto a clock net, a spare output onto
+       the scan input of a chain flop, cluster ``spare_c05`` of the tile,
+       ``spare_n2`` and ``spare_b3`` of the top deleted, revision bit 0 moved
+       to its TIEHI, and a spare's VDD and a revision tie's VSS disconnected;
+       a record line with a word for ``x_um``, a missing tie record and the
+       top's chain listing given for the tile
+     - ``FAIL dcf_tile: spare_c05_nand2_1 moved from (9.126, 69.120) R0 to
+       (9.180, 69.120) R0``, ``spare_c07_nor2_1/A is on net
+       clknet_leaf_16_clk_regs, not on spare_c07_tie`` with ``is on clock
+       net``, ``spare_c09_buf_1/Y drives net net3711 with 2 other pins, not
+       left open`` with ``is on scan chain net``, ``FAIL dcf_tile: 41 cells
+       are more than 15 um from a cluster, worst input106 at 16.16 um from
+       spare_c06`` and 10 top cells beyond 30 um (worst 40.26 um), each with
+       the 17 recorded cells missing, ``7 bank clusters spare_b*, not 8``,
+       ``FAIL recorder_dcf: the tie wiring gives revision 0x03, not 0x02``,
+       ``supply pin spare_c11_inv_2/VDD is not connected``; the last three
+       stopped the check (``line 41 of spares.tsv is not parsed``, ``revision
+       tie record is missing``, and ``the chain listing names 3256 flops
+       that are not in the database`` followed by ``scan_chains.txt lists no
+       flop of dcf_tile``)
+   * - spare exclusion of the placement checks (``check_placed.tcl``)
+     - the placed tile and top with their spares, with ``SPARE_EXCLUDE``
+       narrowed to ``spare_c[01][1-9]_*`` in the tile and
+       ``spare_[abgnw]*`` in the top, so that cluster ``spare_c10`` and
+       cluster ``spare_e`` are left in
+     - ``CHECK FAIL dcf_tile_shift.sdc check_setup: Warning: There are 36
+       unclocked register/latch pins. (2 not matching spare_c[01][1-9]_*)``
+       followed by ``spare_c10_flop1/CLK`` and ``spare_c10_flop2/CLK``, and
+       the same for ``spare_e`` in ``recorder_dcf_func.sdc`` (94 pins)
+   * - spare exclusion of the tile's scan check (``check_floorplan.tcl``)
+     - the tile at global placement with ``SPARE_EXCLUDE`` set to
+       ``spare_c[01][1-9]_*``
+     - ``CHECK FAIL spare_c10_flop1/SE is not on scan_en``, the same for
+       ``spare_c10_flop2`` and ``CHECK FAIL 2248 of 2250 flops are on the
+       chains``
+   * - spare exclusion of the flat timing, clock skew and scan shift
+       (``checks/flat_timing.tcl``, ``checks/clock_skew.tcl``,
+       ``checks/scan_shift.py``)
+     - release 1.1's final tile and top, as the release 1.2 run rebuilt
+       them, with spare clusters added by the procedures of
+       ``flow/common/spares.tcl`` (18 in the tile, 53 in the top), and
+       ``SPARE_EXCLUDE`` set to ``spare_[abcgnw]*``, which leaves the top's
+       ``spare_e`` in
+     - ``FAIL check_setup: Warning: There are 394 unclocked register/latch
+       pins. (2 not matching spare_[abcgnw]*)`` with the two ``spare_e``
+       clock pins, ``FAIL spare_e_flop1/CLK is clocked by 0 clocks ()`` and
+       ``scan_shift: FAIL top flop spare_e_flop1 is on no listed chain``,
+       each for both flops

@@ -29,11 +29,45 @@ estimate_parasitics -placement
 sta::redirect_string_begin
 check_setup -verbose
 set messages [sta::redirect_string_end]
+
+# Spare flops have their clock, data and scan pins tied low, so they have no clock and no chain. Their pins
+# are taken out of each warning's list, and a warning that lists only spare pins is dropped.
+set spare_pattern [expr { [env_var_exists_and_non_empty SPARE_EXCLUDE] ? $::env(SPARE_EXCLUDE) : "spare_*" }]
+set warnings {}
 foreach line [split [string trim $messages] "\n"] {
-  if { [string trim $line] ne "" } {
-    lappend failures "[file tail $sdc] check_setup: $line"
+  if { [string trim $line] eq "" } {
+    continue
+  }
+  if { [regexp {^\s} $line] && [llength $warnings] } {
+    lset warnings end 1 [concat [lindex $warnings end 1] [list [string trim $line]]]
+  } else {
+    lappend warnings [list $line {}]
   }
 }
+set spare_pins 0
+foreach warning $warnings {
+  lassign $warning header items
+  set kept {}
+  foreach item $items {
+    if { [regexp {^(.*)/[^/]+$} $item -> instance] && [string match $spare_pattern $instance] } {
+      incr spare_pins
+    } else {
+      lappend kept $item
+    }
+  }
+  if { [llength $items] && ![llength $kept] } {
+    continue
+  }
+  if { [llength $kept] < [llength $items] } {
+    append header " ([llength $kept] not matching $spare_pattern)"
+  }
+  lappend failures "[file tail $sdc] check_setup: $header"
+  foreach item $kept {
+    lappend failures "[file tail $sdc] check_setup:   $item"
+  }
+}
+puts "check_placed: [file tail $sdc] check_setup left out $spare_pins pins of cells matching $spare_pattern,\
+  because spare flops have their clock, data and scan pins tied low, so they have no clock and no chain"
 
 # PLACEMENT
 set unplaced 0

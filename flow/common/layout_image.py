@@ -23,6 +23,8 @@ colors = {
     "bump_vdd": 0xff8000,
     "bump_vss": 0x8040ff,
     "die": 0xffffff,
+    "spare": 0xff40ff,
+    "revision": 0x00ffff,
 }
 layout = db.Layout()
 layout.dbu = 0.001

@@ -188,6 +188,10 @@ if { ![env_var_equals REPORT_PICTURE 0] } {
       puts $shapes [format "%s %.3f %.3f %.3f %.3f" $kind [expr {$x - 0.75}] [expr {$y - 0.75}] [expr {$x + 0.75}] [expr {$y + 0.75}]]
     }
   }
+  source [file join [file dirname [info script]] spares.tcl]
+  foreach line [spare_picture_lines] {
+    puts $shapes $line
+  }
   close $shapes
   # KLayout's Python can print Qt notices on its error stream, so only its exit status counts.
   exec -ignorestderr $::env(PYTHON_EXE) [file join [file dirname [info script]] layout_image.py] $shapes_file \

@@ -130,11 +130,18 @@ proc root_port {net} {
   return ""
 }
 
+# Spare flops have their clock, data and scan pins tied low, so they have no clock and no chain.
+set spare_pattern [expr {[env_var_exists_and_non_empty SPARE_EXCLUDE] ? $::env(SPARE_EXCLUDE) : "spare_*"}]
 set flops 0
+set spares 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isSequential]} continue
   if {[string match "ICG*" [$master getName]]} continue
+  if {[string match $spare_pattern [$inst getName]]} {
+    incr spares
+    continue
+  }
   incr flops
   if {![string match "SDF*" [$master getName]]} {
     fail "[$inst getName] is [$master getName], not a scan flop"
@@ -207,6 +214,8 @@ for {set chain 0} {$chain < 4} {incr chain} {
   set chained [expr {$chained + $length}]
 }
 puts "check_floorplan: $flops flops, $chained on the four chains"
+puts "check_floorplan: $spares flops matching $spare_pattern left out of the scan check, because spare flops\
+  have their clock, data and scan pins tied low, so they have no clock and no chain"
 if {$chained != $flops} {
   fail "$chained of $flops flops are on the chains"
 }

@@ -44,7 +44,7 @@ export PRE_IO_PLACEMENT_TCL = $(TILE_FLOW)/pins.tcl
 export SCAN_CHAIN_PORTS = scan_in scan_out
 export SCAN_ENABLE_PORT = scan_en
 export SCAN_SYNCHRONIZERS =
-export POST_GLOBAL_PLACE_TCL = $(COMMON)/connect_supplies.tcl
+export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW)/spares.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON)/post_place.tcl
 
 # CLOCK TREE

@@ -127,9 +127,13 @@ foreach inst $srams {
 }
 
 # FIGURES
-# Utilization counts tile and SRAM outlines and the top's cells over the core less the tile channels.
+# Utilization counts tile and SRAM outlines and the top's cells over the core less the tile channels. Spare
+# cells count as cells, and spare flops are left out of the flops.
+set spare_pattern [expr {[env_var_exists_and_non_empty SPARE_EXCLUDE] ? $::env(SPARE_EXCLUDE) : "spare_*"}]
 set cell_count 0
 set flop_count 0
+set spare_count 0
+set spare_flops 0
 set flavours [dict create R 0 L 0 SL 0]
 set cell_area 0
 set macro_area 0
@@ -143,7 +147,12 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
   if {[$master getType] eq "CORE_WELLTAP"} continue
   incr cell_count
-  if {[$master isSequential]} {
+  if {[string match $spare_pattern [$inst getName]]} {
+    incr spare_count
+    if {[$master isSequential]} {
+      incr spare_flops
+    }
+  } elseif {[$master isSequential]} {
     incr flop_count
   }
   if {[regexp {_75t_(R|L|SL)$} [$master getName] -> flavour]} {
@@ -157,6 +166,8 @@ set utilization [expr {100.0 * ($macro_area + $cell_area) / ($core_area - $chann
 estimate_parasitics -placement
 utl::info FLW 943 [format "Top cells %d (%d sequential), %.0f um2 with taps; macros %.0f um2." \
   $cell_count $flop_count $cell_area $macro_area]
+utl::info FLW 948 "$spare_count spare cells match $spare_pattern, and their $spare_flops flops are left out of the\
+  sequential count, because spare flops have their clock, data and scan pins tied low, so they have no clock and no chain."
 utl::info FLW 944 [format "Die %.3f x %.3f um, core %.3f x %.3f um, utilization %.1f%% of the core less the tile channels." \
   [microns [[$block getDieArea] dx]] [microns [[$block getDieArea] dy]] [microns [$core dx]] [microns [$core dy]] $utilization]
 utl::info FLW 945 [format "Threshold voltage: %.1f%% RVT, %.1f%% LVT, %.1f%% SLVT of the top cells." \

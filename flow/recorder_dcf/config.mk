@@ -49,6 +49,8 @@ export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macro_place.tcl
 export TAPCELL_TCL = $(TOP_FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW_DIR)/bumps.tcl
+# The revision field's tie cells are kept through the floorplan's sweep and tie repair.
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/revision_keep.tcl
 
 # SCAN
 # The top's own flops form four chains, scan_in[35:32] to scan_out[35:32]. The tiles carry the other 32.
@@ -60,7 +62,8 @@ export SCAN_SYNCHRONIZERS = *reset_sync.first_stage_n*
 # PLACEMENT
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/pins.tcl
 export PLACE_DENSITY = 0.55
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/connect_supplies.tcl
+# After global placement the revision ties are fixed and the spare clusters made.
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/spares.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/common/post_place.tcl
 
 # CLOCK TREE

@@ -144,7 +144,13 @@ foreach inst $srams {
 # clock.
 proc hold_class {inst} {
   upvar #0 channel_of channel_of
-  set path_end [lindex [find_timing_paths -path_delay min -through [get_pins "[$inst getName]/Y"] -group_path_count 1] 0]
+  # One path comes back for each path group, so the worst of them is taken.
+  set path_end ""
+  foreach path [find_timing_paths -path_delay min -through [get_pins "[$inst getName]/Y"] -group_path_count 1] {
+    if {$path_end eq "" || [get_property $path slack] < [get_property $path_end slack]} {
+      set path_end $path
+    }
+  }
   if {$path_end eq ""} {
     return "no path"
   }
@@ -233,6 +239,10 @@ foreach inst [$block getInsts] {
   }
 }
 puts $shapes [join $trunk "\n"]
+source [file join [file dirname [info script]] .. common spares.tcl]
+foreach line [spare_picture_lines] {
+  puts $shapes $line
+}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
   set kind [expr {[$bterm getName] eq "clk" ? "clock" : "pin"}]
