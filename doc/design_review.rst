@@ -449,6 +449,15 @@ S1 (release 1.3) to S4 (release 1.3) wherever they are cited.
        change's checks pass that change's own revision.
      - Own check ``four_state`` in the release run.
 
+The bench of release 1.3 is release 1.2's bench patch folded in, with the
+pole table read from ``tests/cases``, and one more check. The five-block
+round of ``calibration`` writes ``NOMINAL_GAIN`` once ``CAL_STATUS`` shows the
+write phase, and the swapped-in set must keep the old gain, because the
+calculator reads the gain only in the calculation phase. It catches a phase
+register that reports the write phase while the calculation still runs, a
+mutant that survived the draw of the ceiling's modules (run record Top
+mutants of release 1.3).
+
 Checked without a fault
 -----------------------
 
