@@ -58,7 +58,7 @@ views.
      - release 1.2's function on a new base for both levels, with spare
        cells and the revision field
      - 0x44434602
-     - the release 1.3 commit, which builds release 1.3 alone
+     - ``10f97a3``, which builds release 1.3 alone
 
 Release 1.3
 -----------
@@ -76,7 +76,8 @@ The outlines of both levels, the tile row and the bump array are release
 1.1's. Every cell is placed and routed afresh, so the chip takes pins, timing
 and parasitics from release 1.3's own views, which ``make handoff`` writes as
 for release 1.1. The figures in the later sections of these notes are those of
-releases 1.1 and 1.2.
+releases 1.1 and 1.2. Release 1.3's sign-off figures are in the README's
+targets and in the run record Release 1.3 run of 10f97a3.
 
 Spare cells and changes in metal
 --------------------------------

@@ -518,3 +518,47 @@ are the flow's report, which signoff confirmed for the final database.
      - 0 router violations, drc passed
      - 20,016 placed, 995 added, 450 removed, 20 resized
      - 2,874 um2 of top cells
+   * - Spare-cell base, development run of b1f4f63, tile (record Development runs of the spare-cell base)
+     - dcf_tile
+     - 12
+     - GDS, full signoff run (SIGNOFF PASS)
+     - +12.4
+     - 0
+     - +9.9 ps at FF
+     - none
+     - 0 router violations, drc passed
+     - 25,049 (306 spares)
+     - 3,251 um2, 62.8% placed with spares, 62.1% without
+   * - Spare-cell base, development run of b1f4f63, top against release 1.1's tile views
+     - recorder_dcf
+     - 12
+     - GDS, signoff run (SIGNOFF FAIL: port skew 68.9 ps; tile views not judged by their own run; recorded figures); own hierarchy skew 111.2 ps failed
+     - +15.3
+     - 0
+     - +1.1 ps at FF
+     - none
+     - 0 router violations, drc passed
+     - 20,594 placed (799 spares), 1,057 hold buffers
+     - 2,957 um2 of top cells, 55.9% placed with spares, 55.8% without
+   * - Release 1.3 run of 10f97a3, tile (record Release 1.3 run of 10f97a3)
+     - dcf_tile
+     - 12
+     - GDS, full signoff run (SIGNOFF PASS)
+     - +12.45
+     - 0
+     - +9.9 ps at FF
+     - none
+     - 0 router violations, drc passed
+     - 25,067 (306 spares), 858 hold buffers
+     - 3,251 um2, 62.8% placed with spares, 62.1% without
+   * - Release 1.3 run of 10f97a3, top, after the repair and partial reroute (6,275 nets, one attempt); the release
+     - recorder_dcf
+     - 12
+     - GDS, full signoff run (SIGNOFF OPEN: lvs wells, tool row); every own check, hold share and view read-back passed
+     - +10.1
+     - 0
+     - +3.4 ps at FF
+     - none
+     - 0 router violations, drc passed
+     - 20,261 placed (799 spares), 710 hold buffers
+     - 2,929 um2 of top cells, 55.9% placed with spares, 55.8% without
