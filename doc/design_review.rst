@@ -407,9 +407,9 @@ S1 (release 1.3) to S4 (release 1.3) wherever they are cited.
      - Placement and scan checks (``check_placed.tcl``,
        ``check_floorplan.tcl``) of the tile in CI and of the top in
        ``make signoff``, and the own checks ``clock_skew``, ``scan_shift``
-       and ``utilization``, all with spares in. A spare left off each
-       exclusion must make that check fail (run record Own checks on bad
-       inputs).
+       and ``utilization``, all with spares in, pass in the release 1.3
+       run. Each exclusion was seen to fail with one cluster left off it
+       (run record Own checks on bad inputs).
    * - S2 (release 1.3). The spare mix can't make the change it is sized for
      - One cluster of 2 flops and 11 gates was meant to serve 30 gates and
        4 flops, and ASAP7 has no 2-input mux. A 30 um circle reaches 4

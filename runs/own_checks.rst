@@ -141,9 +141,10 @@ of these copies is kept.
        ``checks/scan_shift.py``)
      - release 1.1's final tile and top, as the release 1.2 run rebuilt
        them, with spare clusters added by the procedures of
-       ``flow/common/spares.tcl`` (18 in the tile, 53 in the top), and
-       ``SPARE_EXCLUDE`` set to ``spare_[abcgnw]*``, which leaves the top's
-       ``spare_e`` in
+       ``flow/common/spares.tcl`` (18 in the tile, 53 in the top) as it
+       stood before the flops' CLK pins were tied, so those pins were open,
+       and ``SPARE_EXCLUDE`` set to ``spare_[abcgnw]*``, which leaves the
+       top's ``spare_e`` in
      - ``FAIL check_setup: Warning: There are 394 unclocked register/latch
        pins. (2 not matching spare_[abcgnw]*)`` with the two ``spare_e``
        clock pins, ``FAIL spare_e_flop1/CLK is clocked by 0 clocks ()`` and

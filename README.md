@@ -228,7 +228,10 @@ Tools that the project needs, all installed on the machine image:
 RTL is frozen at commit `b94fcf7`. From there on the RTL changes only for a
 reason from a report, a review or a failing test, and each change says which.
 The last changes before the freeze came from a second review of the plan and
-from the model's bias measurement (`runs/review_changes.rst`).
+from the model's bias measurement (`runs/review_changes.rst`). Release 1.3
+changed the RTL as its plan asks: release 1.2's patch of the pole ceiling
+became the main RTL, and the ID's revision byte comes from
+`rtl/dcf_revision.sv`. The tile's RTL did not change.
 
 ## Contents
 
