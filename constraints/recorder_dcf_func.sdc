@@ -74,7 +74,8 @@ set_output_delay {*}$bus_clock -min 0 $axi_outputs
 # That edge falls between two bus clock edges, so no field changes at an edge where the core port uses it,
 # and a capture that races a change at a shared edge is overwritten before any use. The response data and
 # error go the other way with acknowledge. Request and acknowledge keep their hold checks. An assertion in
-# each module checks in every bench run that the fields are stable across the edge that uses them.
+# the core port and one in the top level check in every bench run that the fields do not change at an
+# edge that uses them.
 # The waivers end at the other clock's register D pins, so that a scan output or an SI pin that such a
 # register feeds keeps its check.
 foreach {clock name} {clk core_data_inputs s_axi_aclk bus_data_inputs} {

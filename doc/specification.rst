@@ -634,9 +634,11 @@ slave sets a request's address, data and direction before it raises the
 request and changes them only while the request is low. The core port takes
 them at the first ``clk`` edge that sees the request, which is never an
 ``s_axi_aclk`` edge, and holds its response from the rise of acknowledge
-until the request has fallen. Assertions in both modules check these rules,
-and the functional SDC waives the hold check of these fields on their
-strength.
+until the request has fallen. An assertion in the core port checks that the
+request's fields do not change at the edge that takes them, and one in the
+top level checks that the response does not change at the ``s_axi_aclk`` edge
+at which the slave takes it, unless the core reset acts there. The functional
+SDC waives the hold check of these fields on their strength.
 
 ``rst_n`` resets the core domain and ``s_axi_aresetn`` the AXI domain. Each
 passes through a two-stage synchronizer on its own clock and then acts as a

@@ -211,17 +211,4 @@ module dcf_axi_slave (
     end
   end
 
-  // The core's response is used only at the edge that finds acknowledge high in CORE_WAIT, and the core
-  // port must not change it at that edge. The functional SDC waives its hold check into this domain,
-  // because a capture that races a change is never used.
-  // The check starts with the first reset, since a gate-level run starts from random register values.
-  logic checks_on = 1'b0;
-
-  always_ff @(posedge s_axi_aclk) begin
-    if (reset) checks_on <= 1'b1;
-  end
-
-  assert property (@(posedge s_axi_aclk) disable iff (reset || !checks_on)
-    state == CORE_WAIT && acknowledge && !core_reset |=> $stable(response_data) && $stable(response_error));
-
 endmodule

@@ -324,4 +324,21 @@ module recorder_dcf
     .numerator      (numerator)
   );
 
+  // RESPONSE CHECK
+  // The functional SDC waives the hold check of the core port's response into the AXI domain, so the
+  // response must not change at the s_axi_aclk edge at which the slave takes it. That is the edge at
+  // which the slave, waiting with acknowledge high and neither reset acting, drops request. Sampling on
+  // clk limits the check to that edge, so a core reset that acts at the next clk edge, after the capture,
+  // is allowed. The check starts with the first reset, since a gate-level run starts from random register
+  // values.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) checks_on <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (!checks_on)
+    $past(request && acknowledge && !core_reset && !axi_reset) && !request
+      |-> response_data == $past(response_data) && response_error == $past(response_error));
+
 endmodule
