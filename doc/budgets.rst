@@ -120,8 +120,12 @@ Shift mode
 ~~~~~~~~~~
 
 In mode ``shift`` the clock is 10 ns, ``scan_en`` and ``test_mode`` are 1, and
-every port has an input or output delay of 2000 ps with a -min of 0. This is
-the top's own budget for the scan ports in that mode.
+every port has an input or output delay of 2000 ps. The scan ports
+(``scan_in``, ``scan_en``, ``test_mode`` and ``scan_out``) face the top's pins
+and get a -min of 0, which is the top's own budget for them in that mode. Every
+other port faces registers of a neighbour tile or of the top that shift on the
+same clock, so it keeps its functional hold budget: a -min of 20 ps on inputs
+and -20 ps on outputs.
 
 Sign-off entries
 ~~~~~~~~~~~~~~~~
@@ -152,10 +156,16 @@ ns, with the more specific names first:
    input_ns = [0.020, 0.450]
 
    [[timing.port]]
-   name = ["*"]
+   name = ["scan_in*", "scan_en", "test_mode", "scan_out*"]
    modes = ["shift"]
    input_ns = [0.0, 2.0]
    output_ns = [0.0, 2.0]
+
+   [[timing.port]]
+   name = ["*"]
+   modes = ["shift"]
+   input_ns = [0.020, 2.0]
+   output_ns = [-0.020, 2.0]
 
    [[timing.port]]
    name = ["*"]

@@ -197,13 +197,13 @@ domain by the core reset.
      - ``CAPTURE_LENGTH``
      - RW
      - AXI
-     - 10..0 blocks; 0 acts as 1, above 1024 as 1024
+     - 10..0 blocks; 0 acts as 1, above 1024 as 1024; reads back as written
      - 1024
    * - 0x0010
      - ``LAG_COUNT``
      - RW
      - AXI
-     - 8..0 lags; below 2 acts as 2, above 256 as 256
+     - 8..0 lags; below 2 acts as 2, above 256 as 256; reads back as written
      - 256
    * - 0x0014
      - ``STEP``
@@ -303,9 +303,11 @@ Identification and spare cells). Releases 1.2 and 1.3 read the same ``ID``,
 because software sees the same register map and behaviour in both.
 
 ``phase`` is 0 idle, 1 capture, 2 correlation, 3 fit, 4 calculation, 5 write
-and 6 swap. ``calibration_owner`` is 1 while a round owns the shadow sets, that
-is while ``busy`` is set and while the round's own swap is pending. It is 0
-while a swap that software requested is pending. ``pole_limited`` is set by a
+and 6 swap. Phase 6 is shown only in the cycle after busy clears. While a swap
+is pending, the round's or software's, phase reads 0, and
+``calibration_owner`` tells the two apart. ``calibration_owner`` is 1 while a
+round owns the shadow sets, that is while ``busy`` is set and while the round's
+own swap is pending. It is 0 while a swap that software requested is pending. ``pole_limited`` is set by a
 round whose fit was held by the pole ceiling and cleared when the next round
 starts (specification, section Fit). ``NUMERATOR[i]`` for ``i``
 from T to 15, and every address not in the table, is unmapped. A write to an RO

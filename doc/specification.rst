@@ -421,12 +421,17 @@ word with its strobe set is kept for software (``CHAIN_RETURN``).
      - data
 
 A tile loads a strobed word into its shadow set when the broadcast bit is set
-or the tile address equals its strap. A broadcast word carries tile address 0. The active set is used by the datapath.
+or the tile address equals its strap. The tiles ignore the tile address of a
+broadcast word, which is passed on as written. The calculator sends 0 there.
+The active set is used by the datapath.
 
 A swap copies every shadow set into its active set on one block. The writer
 raises it only when no coefficient word is left in the chain. The feeder then
-sets the swap tag on the block that its port register captures next, and that
-tag reaches the window register of all eight tiles at the same edge. The tag
+sets the swap tag on the block that its port register captures next. For a
+software swap this is the block captured 3 ``clk`` edges after the core takes
+``SWAP_REQUEST``, and for a round's swap the block captured 14 edges after the
+edge at which busy clears. The tag reaches the window register of all eight
+tiles at the same edge. The tag
 travels with the block through every stage, and each stage copies its own
 shadow coefficients into its active copy as the tagged block enters it. The
 tagged block is therefore the first to use the new set in every stage and every
