@@ -167,12 +167,17 @@ that a later fix can be made in metal alone:
 
 Release 1.2 added a software ceiling on the fitted loop pole (`POLE_LIMIT`
 at 0x0024, `CAL_STATUS.pole_limited`, ID revision 2) as an ECO on all layers
-of release 1.1's routed top, with release 1.1's tiles. Its patches, ECO flow
-(`flow/recorder_dcf_eco`), configuration (`signoff/recorder_dcf_eco.toml`)
-and make targets (`eco-layout`, `signoff-eco`, `checks-eco`, `handoff-eco`,
-`eco-record`) are kept at commit `d909994`, whose `make signoff` builds
-release 1.1 and then the ECO, and are no longer part of the main build.
-Release 1.3 has its function in the main RTL, model and bench.
+of release 1.1's routed top, with release 1.1's tiles. Its patches, ECO flow,
+configurations and make targets stay in `eco/release_1_2`, outside the main
+build and CI, which read none of them. They run from a checkout of commit
+`17b4503`, where they stand at their working paths (`eco/*.patch`,
+`flow/recorder_dcf_eco`, `signoff/recorder_dcf_eco*.toml` and the targets
+`eco-layout`, `signoff-eco`, `checks-eco`, `handoff-eco` and `eco-record` of
+the top Makefile), and whose `make signoff` builds release 1.1 and then the
+ECO. The release 1.2 run was made at `d909994`, which differs from `17b4503`
+only in run records, the wording of the pending reasons and the `eco-record`
+target, which writes the record's tables and is not part of the sign-off. Release 1.3 has the ECO's
+function in the main RTL, model and bench.
 
 | configuration | run | verdict | open rows |
 |---|---|---|---|
