@@ -7,13 +7,14 @@
 # Clusters, by name:
 # - spare_gXY: a regular grid of 40 x 35 um under the tile row, from x = 20 um and y = 19 um up to
 #   y = 124 um, the feeder band under the row. It covers the three SRAM logic channels, the calibration
-#   and register file area and the AXI and adc/dac port areas. A node is kept when a standard cell lies
-#   within 30 um of it at global placement; a node on an SRAM moves to the nearest free spot.
+#   and register file area and the AXI and adc/dac port areas. A node is kept when a standard cell or a
+#   signal pin lies within 30 um of it at global placement; a node on an SRAM moves to the nearest free
+#   spot.
 # - spare_nK: six along the band of dec_* port buffers between the tiles and the north edge.
 # - spare_w, spare_e: the west and east margins beside tiles 0 and 7, at the mean height of the cells
 #   placed there (the middle of the margin if there are none).
-# - spare_aK: added where a standard cell is still more than 29 um from every cluster, which keeps 1 um of
-#   the 30 um limit for the cells that detailed placement and the repairs move or add.
+# - spare_aK: added where a standard cell or a signal pin is still more than 29 um from every cluster,
+#   which keeps 1 um of the 30 um limit for the cells that detailed placement and the repairs move or add.
 # - spare_bK: a bank of eight, two columns of four, around the mean place of the register file's cells,
 #   for one new 16-bit field with its logic and hold delay.
 set here [file dirname [info script]]
@@ -48,6 +49,16 @@ foreach inst [$block getInsts] {
     lappend register_file [list $x $y]
   }
 }
+# Signal pins too, because the repair after global placement buffers a long port net next to its pin,
+# where no cell may stand yet (the scan_en pin's wire buffers at the south edge).
+set reach $cells
+foreach bterm [$block getBTerms] {
+  if { [$bterm getSigType] in {POWER GROUND} } continue
+  set box [$bterm getBBox]
+  lappend reach [list [expr { ([spare_um [$box xMin]] + [spare_um [$box xMax]]) / 2.0 }] \
+    [expr { ([spare_um [$box yMin]] + [spare_um [$box yMax]]) / 2.0 }]]
+}
+
 if { [llength $tiles] != 8 } {
   utl::error FLW 1210 "spare cells: [llength $tiles] tiles, not 8"
 }
@@ -160,7 +171,7 @@ set ix 0
 foreach x $xs {
   set iy 0
   foreach y $ys {
-    if { [near_any $x $y $cells 30.0] } {
+    if { [near_any $x $y $reach 30.0] } {
       lappend centres [list [format spare_g%d%d $ix $iy] $x $y]
     }
     incr iy
@@ -196,7 +207,7 @@ foreach dx {-5.0 5.0} {
   }
 }
 
-# Greedy cover of what the grid, the band, the margins and the bank leave out, worst cell first.
+# Greedy cover of what the grid, the band, the margins and the bank leave out, worst cell or pin first.
 set points {}
 foreach centre $centres {
   lappend points [lrange $centre 1 2]
@@ -205,7 +216,7 @@ set added 0
 while 1 {
   set worst ""
   set worst_distance 29.0
-  foreach cell $cells {
+  foreach cell $reach {
     lassign $cell x y
     set nearest 1e9
     foreach point $points {
