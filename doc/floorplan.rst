@@ -359,15 +359,17 @@ depends on where global placement put the logic:
 - ``spare_gXY`` are nodes of a 40 x 35 um grid, x = 20 + 40 X um (X = 0 to
   8) and y = 19 + 35 Y um (Y = 0 to 3). Rows 0 and 1 lie in the strip at the
   SRAMs' height, rows 2 and 3 in the feeder band. A node is kept when a
-  standard cell lies within 30 um of it, and a node on an SRAM moves to the
-  nearest free spot.
+  standard cell or a signal pin lies within 30 um of it, and a node on an
+  SRAM moves to the nearest free spot. The pins count because the repair
+  after global placement buffers a long port net next to its pin, where no
+  cell may stand yet.
 - ``spare_n0`` to ``spare_n5`` stand along the north band at y = 270.0 um,
   at x = 38.736 + 56.736 k um, six equal parts of the row's width.
 - ``spare_w`` and ``spare_e`` stand in the middle of the west and east
   margins (x = 5.724 and 355.428 um) beside tiles 0 and 7, at the mean height
   of the cells placed there, or halfway up the row if there are none.
-- ``spare_aK`` is added at the place of the cell that is farthest from every
-  centre, for as long as any cell is more than 29 um from one. The bank
+- ``spare_aK`` is added at the place of the cell or signal pin that is
+  farthest from every centre, for as long as any is more than 29 um from one. The bank
   counts as a centre here. This keeps 1 um of the 30 um limit for the cells
   that detailed placement and the repairs move or add. A cell halfway between
   two north band clusters lies 28.4 um from them. The flow stops if more than 20 are needed.

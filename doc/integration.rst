@@ -59,6 +59,26 @@ views.
        cells and the revision field
      - 0x44434602
      - ``10f97a3``, which builds release 1.3 alone
+   * - 1.3.1
+     - release 1.3's function and register map, with the core-response
+       assertion sampled on ``clk`` and the top's spare grid reaching the
+       signal pins; a new layout of the top, the tile's views unchanged
+     - 0x44434602
+     - ``fd16fe0``
+
+Release 1.3.1
+-------------
+
+Release 1.3.1 has release 1.3's function, register map and ``ID``, and the
+tile's views are release 1.3's. The assertion that guards the hold waiver of
+the core port's response now samples on ``clk`` in the top level, so a chip
+simulation in which a core reset acts at the ``clk`` edge after the slave has
+taken a response runs on. The top's spare grid also covers the signal pins,
+which gives 49 clusters. The top's synthesized netlist differs from release
+1.3's, so the top was placed and routed afresh, and the chip takes its
+views, timing and parasitics from this release's ``make handoff``. Its
+sign-off figures are in the README's targets and in the run record Release
+1.3.1 run of fd16fe0.
 
 Release 1.3
 -----------
@@ -745,15 +765,16 @@ Not signed off
    * - ``dcf_tile``
      - SIGNOFF PASS
      - none
-     - Tile sign-off, release 1.1 run
+     - Tile sign-off, release 1.3.1 run
    * - ``recorder_dcf``
      - SIGNOFF OPEN
-     - lvs wells item (fault of the command)
-     - Top sign-off, release 1.1 run
+     - ``recorder_dcf:lvs:wells`` (fault of the command); the other lvs items
+       pass
+     - Top sign-off, release 1.3.1 run
 
-Tile utilization at placement is 62.1% against the
-specification's 62%, and the top's is 55.8% against 56%
-(own checks, release 1.1 run).
+Tile utilization at placement is 62.8% with the spares (62.1% without)
+against the specification's 62%, and the top's is 55.9% (55.8%) against 56%
+(own checks, release 1.3.1 run).
 
 These items stand whatever the verdicts:
 
@@ -763,13 +784,14 @@ These items stand whatever the verdicts:
   strips inside the tiles read as reaching no tap. The tile's own lvs passes
   wells, and the own check ``tile_layout`` shows that the tile in the top's
   GDS is the signed-off tile layout with its taps. The item is listed in
-  ``signoff/pending`` as a fault of the command.
+  ``signoff/pending`` as a fault of the command, keyed to that item
+  (``recorder_dcf:lvs:wells``), so any other lvs item fails the run.
 - The tile's mutant score is 26 of 30, just above its bar of 85%. The
   survivors change only registers that no port reads while the strap is
   fixed, or show only with resets shorter than the specified four cycles.
-- Hold at FF is met with +7.6 ps at the top (``adc_stage2[6]`` into the
-  feeder's port register) and +8.97 ps in the tile, under the 10 ps that the
-  flows repair to (Top sign-off and Tile sign-off, release 1.1 run).
+- Hold at FF is met with +2.4 ps at the top (``adc_stage2[21]`` into the
+  feeder's port register) and +9.88 ps in the tile, under the 10 ps that the
+  flows repair to (Top sign-off and Tile sign-off, release 1.3.1 run).
 - Every path to or from an SRAM is timed on the kit's typical-only view with
   a 10% derate, so its slack is an estimate, and so are the power and drop
   figures above.

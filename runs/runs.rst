@@ -562,3 +562,36 @@ are the flow's report, which signoff confirmed for the final database.
      - 0 router violations, drc passed
      - 20,261 placed (799 spares), 710 hold buffers
      - 2,929 um2 of top cells, 55.9% placed with spares, 55.8% without
+   * - Release 1.3.1, first attempt: run of b3c6dce, top (record Release 1.3.1 run of fd16fe0)
+     - recorder_dcf
+     - 12
+     - GDS, full signoff run (SIGNOFF OPEN: lvs wells alone, under the row keyed to the item); own spare check failed (two scan_en wire buffers 52.9 um from a cluster)
+     - +12.0
+     - 0
+     - +6.1 ps at FF
+     - none
+     - 0 router violations, drc passed
+     - 20,542 placed (765 spares), 548 hold buffers
+     - 2,950 um2 of top cells, 55.9% placed with spares, 55.8% without
+   * - Release 1.3.1 run of fd16fe0, tile (record Release 1.3.1 run of fd16fe0)
+     - dcf_tile
+     - 12
+     - GDS, full signoff run (SIGNOFF PASS); views equal release 1.3's
+     - +12.45
+     - 0
+     - +9.9 ps at FF
+     - none
+     - 0 router violations, drc passed
+     - 25,067 (306 spares), 858 hold buffers
+     - 3,251 um2, 62.8% placed with spares, 62.1% without
+   * - Release 1.3.1 run of fd16fe0, top, after the repair and partial reroute (5,649 nets, one attempt); the release
+     - recorder_dcf
+     - 12
+     - GDS, full signoff run (SIGNOFF OPEN: lvs wells alone, tool row); every own check, hold share and view read-back passed
+     - +13.0
+     - 0
+     - +2.4 ps at FF
+     - none
+     - 0 router violations, drc passed
+     - 20,651 placed (833 spares), 590 hold buffers
+     - 2,961 um2 of top cells, 55.9% placed with spares, 55.8% without
