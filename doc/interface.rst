@@ -179,8 +179,8 @@ domain by the core reset.
      - RO
      - AXI
      - 31..8 identification 0x444346, 7..0 revision from tie cells (1 in
-       releases 1.0 and 1.1, 2 in releases 1.2 and 1.3)
-     - 0x44434601 (1.0, 1.1), 0x44434602 (1.2, 1.3)
+       releases 1.0 and 1.1, 2 in releases 1.2, 1.3 and 1.3.1)
+     - 0x44434601 (1.0, 1.1), 0x44434602 (1.2, 1.3, 1.3.1)
    * - 0x0004
      - ``CONFIG``
      - RW
@@ -299,12 +299,12 @@ domain by the core reset.
 
 The revision in ``ID`` comes from tie cells, not from a register, so a later
 change made in metal alone can give it another value (specification, section
-Identification and spare cells). Releases 1.2 and 1.3 read the same ``ID``,
-because software sees the same register map and behaviour in both.
+Identification and spare cells). Releases 1.2, 1.3 and 1.3.1 read the same
+``ID``, because software sees the same register map and behaviour in each.
 
 ``phase`` is 0 idle, 1 capture, 2 correlation, 3 fit, 4 calculation, 5 write
-and 6 swap. Phase 6 is shown only in the cycle after busy clears. While a swap
-is pending, the round's or software's, phase reads 0, and
+and 6 swap. Phase 6 is shown only in the cycle after busy clears. Phase reads 0
+for the rest of the round's swap and while software's swap is pending, and
 ``calibration_owner`` tells the two apart. ``calibration_owner`` is 1 while a
 round owns the shadow sets, that is while ``busy`` is set and while the round's
 own swap is pending. It is 0 while a swap that software requested is pending. ``pole_limited`` is set by a

@@ -9,12 +9,11 @@ capture into SRAM, sign-data correlator, LMS fit and coefficient calculator).
 It is built on ASAP7 as eight identical hardened tiles (`dcf_tile`, one lane
 each) in a row under a top level (`recorder_dcf`) that holds the feeder, the
 calibration engine with six SRAMs, the coefficient writer and an AXI4-Lite
-register file. The delivered design is release 1.3.1: release 1.3 (both
-levels built afresh from synthesis with release 1.2's function, a software
-ceiling on the fitted loop pole, clusters of spare cells in both levels for
-later changes in metal, and an ID revision that such a change can set) with
-the core-response assertion mended, so that a core reset that acts just after
-the AXI slave has taken a response no longer stops a simulation.
+register file. The delivered design is release 1.3.1, which has release
+1.3's function, register map and tile under a new layout of the top. Release
+1.3 carries release 1.2's software ceiling on the fitted loop pole, clusters
+of spare cells in both levels for later changes in metal, and an ID revision
+that such a change can set.
 
 ![Top level of release 1.3.1 after routing, spare clusters in magenta and the revision ties in cyan, run of fd16fe0](runs/recorder_dcf_route_1_3_1.png)
 
@@ -120,8 +119,7 @@ Release 1.1 reworked the top's hold repair and ECO:
   session a mode, at both levels.
 - The hold checks of the request fields into `clk` and of the core's
   response into `s_axi_aclk` are waived, with an assertion on each that
-  every bench run exercises (`runs/top_crossing_hold.rst`; release 1.3.1
-  moved the response's to the top level, sampled on `clk`).
+  every bench run exercises (`runs/top_crossing_hold.rst`).
 - Each SRAM clock hangs on the tap of its data gate.
 - The phase register and the window's bank select of the calibration engine
   have one copy a 32-bit slice of the residual selector.
@@ -146,27 +144,22 @@ Release 1.1 reworked the top's hold repair and ECO:
 Release 1.1's figures are from its own run; the release 1.2 run rebuilt
 release 1.1's top with the same sign-off figures. Release 1.3 builds the top
 afresh from synthesis, so its slack comes from a new placement, and its
-losses against release 1.2 are read in its record. Release 1.3.1 changes the
-RTL in assertions alone, yet synthesis maps the new text to another netlist
-(17,168 cells against 17,260, the same 3,285 flops), so its top is a new
-layout too, with the tile's views equal to release 1.3's.
+losses against release 1.2 are read in its record. Release 1.3.1's top is a
+new placement as well.
 
 ### Release 1.3.1
 
-Release 1.3.1 mends the check behind the hold waiver of the core port's
-response. The slave's assertion compared the response at the next
-`s_axi_aclk` edge with its value at the capture edge, so a core reset acting
-at the `clk` edge between them, after the capture, stopped the simulation
-although the bus answer was one the specification allows. The check now
-stands in the top level and samples on `clk`, so it covers exactly the edge
-at which the slave takes the response. The bench run `core_reset_traffic`
-times such a reset after a refused `COEF_WRITE`, a test-bit window read (two
-edges either side too) and a `FIT_POLE` read; it fails on release 1.3's RTL
-and passes now. The pending row of the top is keyed to the lvs wells item
-alone. The first attempt at the release run failed the own spare check on
-two `scan_en` wire buffers that the repair after global placement put 52.9 um
-from a cluster, so the top's cluster grid now also reaches the signal pins
-(49 clusters). Both runs are in `runs/release_1_3_1.rst`.
+Release 1.3.1 has release 1.3's function, register map and `ID`
+(0x44434602). It differs from release 1.3 in these points:
+
+- The core port's response is checked in the top level, sampled on `clk`.
+  The rule is in the specification, section Clocks, resets and modes.
+- The top is a new layout from synthesis (17,168 cells, 3,285 of them flops,
+  against release 1.3's 17,260 with the same flops) under release 1.3's tile,
+  whose views are unchanged.
+- The top's pending row is keyed to the lvs wells item,
+  `recorder_dcf:lvs:wells`.
+- The top has 49 spare clusters (release 1.3: 47).
 
 ### Release 1.3
 
